@@ -5,7 +5,8 @@ hhe interface
 This is what the chip and its host see of ``hhe``: the ports, the registers
 and memory windows on the AXI4-Lite port, and the outcome wherever the bus,
 the ring and the engine meet on one address or resource. Arithmetic and the
-step schedule are in the engine specification (``doc/spec.rst``).
+step schedule are in the engine specification, "kaposvar-hhe engine
+specification".
 
 Ports
 =====
@@ -72,22 +73,22 @@ Registers answer within a few cycles, also while a step runs. Fields marked
 "next step" have a written copy (which reads return) and a working copy that
 is loaded when a step starts.
 
-=================  ========  ======  ==========  ===========================================================
-address            field     access  reset       use
-=================  ========  ======  ==========  ===========================================================
-0x0000 CTRL        0         rw      0           run enable; each strobe tests the current value
-0x0004 STATUS      0         ro      0           busy: a step runs
-\                  1         w1c     0           overrun: a strobe arrived while a step ran
-\                  2         w1c     0           queue drop: a spike was lost to a full spike queue
-0x0008 STEP_COUNT  15:0      ro      0           steps completed since the core's reset
-0x000C STEP_CYCLES 15:0      ro      0           length of the last completed step, strobe pin to last V
-0x0010 INSTANCE    3:0       rw      0           instance id (next step)
-0x0014 THRESHOLD   15:0      rw      0xF600      spike threshold in units of V (next step)
-0x0100 + 32k + 4j  15:0      rw      0           class k (0..3) coefficient j (next step): j = 0 gNa,
-                                                 1 gK, 2 gL, 3 ENa, 4 EK, 5 EL, 6 C/dt
-0x0200 + 4k        7:0       rw      0           target compartment of site k (0..15) (next step)
-0x0280 + 4k        23:0      ro      0           stimulus s of site k, sign-extended to 32 bits
-=================  ========  ======  ==========  ===========================================================
+===================  ========  ======  ==========  ===========================================================
+address              field     access  reset       use
+===================  ========  ======  ==========  ===========================================================
+0x0000 CTRL          0         rw      0           run enable; each strobe tests the current value
+0x0004 STATUS        0         ro      0           busy: a step runs
+\                    1         w1c     0           overrun: a strobe arrived while a step ran
+\                    2         w1c     0           queue drop: a spike was lost to a full spike queue
+0x0008 STEP_COUNT    15:0      ro      0           steps completed since the core's reset
+0x000C STEP_CYCLES   15:0      ro      0           length of the last completed step, strobe pin to last V
+0x0010 INSTANCE      3:0       rw      0           instance id (next step)
+0x0014 THRESHOLD     15:0      rw      0xF600      spike threshold in units of V (next step)
+0x0100 + 32k + 4j    15:0      rw      0           class k (0..3) coefficient j (next step): j = 0 gNa,
+                                                   1 gK, 2 gL, 3 ENa, 4 EK, 5 EL, 6 C/dt (j = 7 unmapped)
+0x0200 + 4k          7:0       rw      0           target compartment of site k (0..15) (next step)
+0x0280 + 4k          23:0      ro      0           stimulus s of site k, sign-extended to 32 bits
+===================  ========  ======  ==========  ===========================================================
 
 Unused bits read as zero. An event that sets a sticky status bit in the same
 cycle as a write of one to that bit leaves it set.
@@ -110,8 +111,9 @@ base      memory            word size   address of word w
 
 A 64-bit word is written whole. A write to a low half only fills the low half
 of a staging register. A write to a high half fills the staging register's
-high half and then writes all 64 bits of it to that word, so the host writes
-the low half first. Reading either half reads the memory. The staging
+high half (the bytes that ``wstrb`` selects) and then writes all 64 bits of it
+to that word, even with no strobe bit set, so the host writes the low half
+first. The four 64-bit memories share the one staging register. Reading either half reads the memory. The staging
 register is cleared by a core reset.
 
 Memory accesses wait while a step runs and are served once the step is done,
@@ -127,7 +129,7 @@ Where requests meet
 case                                             outcome
 ===============================================  =================================================================
 memory access during a step                      waits; served after the last V write of the step
-configuration write and accepted strobe           a write that reaches the core in the strobe's load cycle or later
+configuration write and accepted strobe          a write that reaches the core in the strobe's load cycle or later
                                                  takes effect at the next accepted strobe
 run enable write and strobe                      the core's run enable changes before the write's response;
                                                  a strobe in the middle stage in a later cycle sees the new value
@@ -147,7 +149,7 @@ Resets
 event                            outcome
 ===============================  =============================================================================
 ``rst_core_n`` low, any length   the bus port closes first (no ready, ``awready``/``arready`` low), every
-(one cycle is enough)            accepted transaction ends with SLVERR and reads return zero; then the macro
+(a single cycle)                 accepted transaction ends with SLVERR and reads return zero; then the macro
                                  clocks stop and the core clears: configuration, status, step count, sites,
                                  spike queue, engine; the ring forwards nothing and drops what arrives
 core reset ends                  the core runs idle; the port opens again within 8 ``clk_fabric`` cycles

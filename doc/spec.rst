@@ -11,10 +11,10 @@ neuron time (dt = 0.025 ms), and one step must finish within 1,100 cycles of
 ``clk_core`` at 137.5 MHz, so the engine runs three times faster than real time.
 
 The chip places twelve copies in two rows of six. Ports and the register map
-are in the interface specification (``doc/interface.rst``). Floorplan, clock
-and power plans are in ``doc/plan.rst``. This document fixes the arithmetic,
+are in the interface document, "hhe interface". Floorplan, clock and power
+plans are in the plan, "hhe physical and clocking plan". This document fixes the arithmetic,
 the memory contents, the step schedule and the unit boundaries, because the
-RTL must be bit-exact against the Python reference model (``model/hhe_model.py``).
+RTL must be bit-exact against the Python reference model of the engine.
 
 Arithmetic
 ==========
@@ -100,8 +100,9 @@ start of the step.
 Reciprocal
 ----------
 
-``recip(d)`` gives r = 2^30 / d to about 18 bits from a 256-entry seed table
-and one Newton step::
+``recip(d)`` gives r = 2^30 / d from a 256-entry seed table and one Newton
+step. Its relative error is below 2^-14 for d below 2^16, and it is within one
+unit of r above that, where r itself has fewer bits::
 
     if d < 128:  r = 2^23 - 1                       # also for d <= 0
     else:
@@ -170,7 +171,7 @@ interval becomes the read bank, and each site's stimulus becomes::
 after which the read bank is cleared. The shift decay is the one of the
 reference thesis, section 6.2.2, with 8 fraction bits below the weight step
 and the decay term rounded, so that a lone event of +1,000 or -1,000 decays to
-below one weight step (|s| < 256) and then stays at or below 127 in magnitude.
+below one weight step (magnitude of s below 256) and then stays at or below 127 in magnitude.
 During the step, compartment c receives::
 
     isyn(c) = sum over sites k with target_k = c of rnd(s'_k, 8)
@@ -264,7 +265,8 @@ ring's middle stage the sequencer takes one of three actions:
   and the sites update their stimulus.
 * A step is running (from the cycle the strobe is in the middle stage through
   the last V write): the strobe is ignored and the sticky overrun bit is set.
-* Run enable is clear: the strobe is ignored, nothing else happens.
+* Run enable is clear and no step is running: the strobe is ignored, nothing
+  else happens.
 
 Every strobe is forwarded on the ring whatever the action, with the ring's
 latency of three cycles. A strobe two cycles wide is two strobes, so the
