@@ -247,7 +247,7 @@ slot then needs two reads and two writes on each solve memory. A neuron's
 successive slots must lie at least 10 cycles apart at every change of round
 length, which the slot positions within the 10-cycle template guarantee
 (neuron 7's slot is placed at cycle 8 of a 10-cycle round). An all-chain step
-takes about 870 cycles, an all-star step (every compartment a child of the
+takes about 880 cycles, an all-star step (every compartment a child of the
 root) about 1,060.
 
 Back-substitution forwards each new V in a register of its neuron, so a child

@@ -1,0 +1,195 @@
+=====================
+hhe design review
+=====================
+
+The plan was read against the requirements independently of its writing.
+Concrete cases were worked through it step by step (area and pins against the
+floorplan, budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards), only faults that could be shown with a failing
+case were kept, and the plan was then fixed. SR-1 to SR-6 are later cases,
+found against the specification, that changed the design. They are kept in
+the same form.
+
+Names in the last column are runs of the top-level testbench unless they are
+said to be a flow step or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - serious
+     - In back-substitution of a chain, compartment 1 issues 8 cycles after
+       compartment 0, but V(0) is written 12 cycles after its issue. Compartment
+       1 reads the last step's V(0), or reads and writes one address of a
+       two-port macro in the same cycle.
+     - Each neuron forwards its new V in a register, and the loop is at most 8
+       cycles. Any other parent's V was written at least two rounds earlier.
+     - ``chains`` (V against the model every step), wrapper assertion on a
+       read and a write of one address in one cycle
+   * - DR-2
+     - serious
+     - With every neuron a star, each leaf slot needs four accesses to
+       ``u_solve_diag``. In a round that mixes chains and stars, a forward at a
+       fixed distance misses its parent and the update is lost.
+     - Rounds are planned from parent indices read a round ahead, and a round
+       with a memory update runs a fixed 16-cycle template. A forwarded d and b
+       waits in its neuron's register until the parent's slot.
+     - ``stars`` and ``mixed`` against the model, wrapper assertion of one
+       request per port and cycle, the step length of ``stars`` at most 1,100
+   * - DR-3
+     - moderate
+     - After reset and before the first strobe the host writes ``u_rate_m``
+       while the engine's clock is gated off. The write is lost or the bus
+       hangs.
+     - Each macro's clock gate opens for a phase that uses it and for a
+       granted bus access.
+     - ``memory`` (every memory written and read back before the first strobe
+       and between steps), on RTL and netlist
+   * - DR-4
+     - moderate
+     - A one-cycle core pulse on a core edge that is also a fabric edge is gone
+       before the next fabric edge, and a request held for one fabric cycle is
+       seen twice by the core.
+     - Requests and responses cross as levels with a one-bit tag, and the core
+       takes a request once when its tag changes. Status lives on
+       ``clk_core``, so no pulse crosses between the clocks.
+     - ``phase`` (``clk_fabric`` rising on even and on odd core edges)
+   * - DR-5
+     - serious
+     - A class coefficient or site target written during a step reaches some
+       compartments and not others. A topology word written as two halves with
+       a strobe between them gives a negative diagonal and a false spike. The
+       host has no safe window.
+     - Configuration has written and working copies, and an accepted strobe
+       loads the working ones. Run enable lets strobes pass unused. 64-bit
+       words are staged and written whole, and memory accesses wait for the
+       engine to be idle.
+     - ``config`` (writes at random step cycles, applied at the next strobe by
+       the model), ``memory``
+   * - DR-6
+     - serious
+     - A read waits in the core when ``rst_core_n`` pulses. The request is
+       cleared and ``s_axi_rvalid`` never rises. After a fabric reset the stale
+       request is answered later as the next read's data.
+     - Transaction state is kept on the fabric side, and requests are levels
+       with a tag that the core echoes. A core reset ends every accepted
+       transaction with SLVERR, and a fabric reset withdraws the request (see
+       SR-3).
+     - ``resets`` (each domain reset alone in mid-traffic, an access in the
+       first cycle after each reset ends, responses within a time-out, data
+       compared)
+   * - DR-7
+     - serious
+     - A fabric reset alone clears the instance id and the class coefficients
+       that the running core uses. Synaptic packets pass unconsumed, C/dt and g
+       become zero, the matrix is singular and every neuron fires.
+     - Configuration lives on ``clk_core`` under ``rst_core_n``. A fabric
+       reset clears only the bus protocol state.
+     - ``resets`` (``rst_fabric_n`` pulsed during a step, later steps equal to
+       the model and packets still consumed)
+   * - DR-8
+     - moderate
+     - A strobe two cycles wide, or one during a step, swaps the banks twice
+       and starts a second step. Step counts then jump by two along the row.
+     - A strobe during a step is forwarded and ignored and sets the sticky
+       overrun bit. The model does the same.
+     - ``strobes`` (strobes one cycle apart, a two-cycle strobe, a strobe at
+       step cycle 500, overrun checked)
+   * - DR-9
+     - moderate
+     - The decay s - (s >> 8) never moves s between 1 and 255. A +1,000 event
+       sticks at 255 while a -1,000 event decays to 0.
+     - The stimulus keeps 8 fraction bits below the weight step, the decay
+       term is rounded to nearest, and the stimulus saturates at 256 times the
+       largest weight.
+     - ``decay`` (+1,000 and -1,000 on two sites over 3,000 steps)
+   * - DR-10
+     - serious
+     - A ``clk_core`` register driving ``s_axi_awready`` launches at 7.272 ns
+       and must settle by 14.544 - 7.3 - 0.44 = 6.804 ns, so it fails by about
+       1 ns. A fabric copy of the core reset let a handshake complete a core
+       cycle after the core had entered reset.
+     - Every ``s_axi_*`` output is a ``clk_fabric`` register. The port closes
+       before the core enters reset and opens only after the core has left it
+       (see SR-4).
+     - Sign-off timing of the bus ports at slow and fast, ``resets`` (a core
+       reset during a write, no handshake after the reset is captured)
+   * - DR-11
+     - moderate
+     - SRAM input hold needs 0.97 to 1.04 ns at the slow corner and 0.38 to
+       0.40 ns at fast. Delay cells sized at fast leave slow about 0.15 ns
+       short, and 650 to 960 delay cells were missing from the cell budget.
+     - Hold is repaired with both corners loaded, and one delay cell is
+       budgeted per driven macro input. The macros may instead be clocked
+       earlier within the 0.6 ns skew limit.
+     - Hold at slow and fast into every SRAM input after clock tree synthesis,
+       in the flow and at sign-off
+   * - DR-12
+     - moderate
+     - The row 4 gap (413 x 137 um, 333 um wide after halos) can't hold the
+       AXI slave, the registers and the sequencer, 59,000 um2 of cells, and the
+       plan's spine widths were wrong.
+     - Only ``hhe_axi`` and ``hhe_seq`` stay at the spine's south end, and
+       ``hhe_config`` moves to the south centre of band B. The widths are
+       corrected to 331, 413 and 494 um.
+     - Flow step: global placement with unit regions, cell area per region
+       against the placement density
+   * - SR-1
+     - serious
+     - When a 10-cycle round follows a 16-cycle round, neuron j's slots lie
+       16 - j cycles apart. For neuron 7 that is 9, one less than the
+       elimination loop, so its forwarded update arrives a cycle late.
+     - Neuron 7's slot is placed at cycle 8 of the 10-cycle round, and the
+       solver asserts that a neuron's slots are at least 10 cycles apart.
+     - ``mixed``, assertion in the solver
+   * - SR-2
+     - serious
+     - During a core reset the asynchronous clears change SRAM inputs near a
+       clock edge, which can corrupt memories that must keep their contents.
+     - Every macro clock is stopped a core cycle before the clears assert,
+       through a timed, synchronous path, and restarted a cycle after they
+       release.
+     - ``resets`` (memories compared after a core reset during the cell
+       update), assertions in the reset unit
+   * - SR-3
+     - serious
+     - After a fabric reset the one-bit tag starts again at zero, so a new
+       read can match an old read's tag and receive its data.
+     - The port stays closed until the core has confirmed that the old request
+       is abandoned and both tags are zero.
+     - ``resets``
+   * - SR-4
+     - serious
+     - A one-cycle core reset on a core edge that is not a fabric edge is
+       missed, or it resets the core while the port is still open.
+     - ``rst_core_n`` is captured on ``clk_core`` and held until a
+       ``clk_fabric`` register has sampled it. That register closes the port,
+       and the core is reset after it.
+     - ``resets``
+   * - SR-5
+     - moderate
+     - Run enable had a working copy, so clearing it was loaded by the very
+       strobe that it should have blocked, and that strobe started a step.
+     - Run enable has no working copy. Each strobe tests its current value, a
+       write acts before its response, and a running step completes.
+     - ``config``, ``strobes``
+   * - SR-6
+     - moderate
+     - Only ``scan_en`` held the resets inactive, so a scan capture cycle
+       could clear the core.
+     - ``scan_mode`` holds every internal clear inactive in shift and in
+       capture.
+     - ``resets`` (``scan_mode`` high stops a core reset). The scan
+       load-capture-unload simulation of the layout's netlist will cover it
+       too, but it is not built yet.
+
+Two concerns could not be shown as faults and stay in the plan's risks: the
+clock tree's insertion delay, which would reach 2.8 to 3 ns with two clock
+gates in series and is the reason the gates are one level deep, and the star
+step, which leaves only 38 of the 1,100 cycles.
