@@ -129,7 +129,7 @@ Where requests meet
 case                                             outcome
 ===============================================  =================================================================
 memory access during a step                      waits; served after the last V write of the step
-configuration write and accepted strobe          a write that reaches the core in the strobe's load cycle or later
+configuration write and accepted strobe          a write that the core takes in the strobe's load cycle or later
                                                  takes effect at the next accepted strobe
 run enable write and strobe                      the core's run enable changes before the write's response;
                                                  a strobe in the middle stage in a later cycle sees the new value
@@ -149,7 +149,8 @@ Resets
 event                            outcome
 ===============================  =============================================================================
 ``rst_core_n`` low, any length   the bus port closes first (no ready, ``awready``/``arready`` low), every
-(a single cycle)                 accepted transaction ends with SLVERR and reads return zero; then the macro
+(a single cycle)                 accepted transaction ends with SLVERR and reads return zero (also one
+                                 whose handshake falls on the fabric edge that closes the port); then the macro
                                  clocks stop and the core clears: configuration, status, step count, sites,
                                  spike queue, engine; the ring forwards nothing and drops what arrives
 core reset ends                  the core runs idle; the port opens again within 8 ``clk_fabric`` cycles

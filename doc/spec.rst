@@ -210,8 +210,9 @@ wrapper selects the one whose ``en`` is set, registers the request, drives the
 macro, and registers the read data right at the macro's pins. A read requested
 in cycle t returns its data on the wrapper's ``rdata`` in cycle t+3; a write
 requested in cycle t is written at the end of cycle t+1. Wrapper assertions
-fail when two sources request one port in the same cycle, and when port A
-reads and port B writes one address in the same cycle of a two-port macro.
+fail when two sources request one port in the same cycle, and when both ports
+of a two-port macro access one address in the same cycle with either of them
+writing, because the macro has no collision handling.
 Each macro's clock runs only in a cycle that carries a request, through
 ``hhe_clock_gate``.
 
@@ -294,8 +295,9 @@ Kinds 00 and 11 are forwarded untouched. At the middle stage a valid
 synaptic packet whose destination equals this instance's id is consumed: its
 weight goes to its site and its slot leaves the stage idle. A slot that leaves
 the middle stage idle takes the oldest spike of the 16-entry spike queue. A
-spike found while the queue is full is dropped and sets the sticky queue-drop
-bit. The spike packet's step count is the number of steps completed since the
+spike found while the queue holds 16 entries at the start of that cycle is
+dropped, even if an entry leaves in the same cycle, and sets the sticky
+queue-drop bit. The spike packet's step count is the number of steps completed since the
 core's reset before this one (the first step has count 0). A synaptic packet
 consumed in the cycle of an accepted strobe goes to the bank that becomes the
 write bank with that strobe. During a core reset the ring outputs no valid
