@@ -49,8 +49,10 @@ and for k = 0 it is x.
 ``usat(x, w)`` clamps x to [0, 2^w - 1].
 
 A product ``P(a, b, k, w)`` is ``sat(rnd(a * b, k), w)``, and ``uP`` uses
-``usat`` instead. Every product of the design is computed by the one product
-module ``hhe_mul`` with these semantics. A sum written ``a (+) b`` is
+``usat`` instead. Every product of the design is computed by the product
+module ``hhe_mul`` with these semantics, or by ``hhe_mul_shift``, the same
+product with a choice of two rounding shifts, which lets the back-substitution
+share the elimination's multipliers. A sum written ``a (+) b`` is
 ``sat(a + b, 24)``, evaluated left to right exactly as written, because
 saturation makes sums order-dependent.
 
@@ -239,17 +241,19 @@ last V write, both included, and is at most 1,100 cycles for any topology.
 
 Elimination and back-substitution work in rounds. Each round gives each
 neuron one slot, in neuron order, and a neuron's slot handles its next
-compartment. A round whose compartments all have the previous compartment as
-parent, or are roots, runs in 10 cycles. The child's d and b updates are then
-forwarded in a register of its neuron to its parent's slot in the next round.
-Any other parent is read, updated and written back in the solve memories, and
-a round that holds such an update runs a fixed 16-cycle template, because each
-slot then needs two reads and two writes on each solve memory. A neuron's
-successive slots must lie at least 10 cycles apart at every change of round
-length, which the slot positions within the 10-cycle template guarantee
-(neuron 7's slot is placed at cycle 8 of a 10-cycle round). An all-chain step
-takes about 880 cycles, an all-star step (every compartment a child of the
-root) about 1,060.
+compartment. Neuron j's slot is in cycle j + 1 of every round, so neuron 7's
+slot is in cycle 8. A round whose compartments all have the previous
+compartment as parent, or are roots, runs in 10 cycles, which is the length
+of the elimination loop (subtraction 1, reciprocal 5, factor 2, update 2).
+The child's d and b updates are then forwarded in a register of its neuron to
+its parent's slot in the next round. Any other parent is read, updated and
+written back in the solve memories, and a round that holds such an update
+runs 16 cycles, because each slot then needs two reads and two writes on each
+solve memory. Since both templates place the slots alike, a neuron's
+successive slots are always 10 or 16 cycles apart, and an assertion checks
+that the spacing never falls below the loop length. An all-chain step takes
+about 890 cycles, an all-star step (every compartment a child of the root)
+about 1,070.
 
 Back-substitution forwards each new V in a register of its neuron, so a child
 whose parent is the previous compartment never reads V through the memory.
@@ -365,6 +369,7 @@ A memory request bundle is ``en``, ``we``, ``addr[7:0]``, ``wdata``, ``bm``
 unit                 function and connections
 ===================  =================================================================================
 ``hhe_mul``          signed or unsigned product, ``rnd`` and ``sat`` per the parameters, pipelined
+``hhe_mul_shift``    signed 24-bit product with two selectable rounding shifts
 ``hhe_gate``         one gate pipeline: V and x in, reads its rate table, x' out at a fixed latency
 ``hhe_cond``         gate powers, conductances, d and b; class coefficients from ``hhe_config``
 ``hhe_sites``        banks, stimulus update at the step start, isyn(c) at a fixed latency
