@@ -7,8 +7,10 @@ equation by one time step each time a step strobe arrives on the event ring.
 The compartments form eight neurons of 32 compartments each. Neuron n owns
 compartments 32n to 32n+31, local index 0 is its root, and every parent has a
 lower local index than its children (Hines order). The time step is 25 us of
-neuron time (dt = 0.025 ms), and one step must finish within 1,100 cycles of
-``clk_core`` at 137.5 MHz, so the engine runs three times faster than real time.
+neuron time (dt = 0.025 ms). With three gate pipelines a step must finish
+within 1,100 cycles of ``clk_core`` at 137.5 MHz (8 us), three times faster
+than real time. Two pipelines are accepted when the design synthesizes large,
+and the step limit is then 1,250 cycles.
 
 The chip places twelve copies in two rows of six. Ports and the register map
 are in the interface document, "hhe interface". Floorplan, clock and power
@@ -221,8 +223,12 @@ Each macro's clock runs only in a cycle that carries a request, through
 Step schedule
 =============
 
-``hhe_seq`` runs these phases. The cycle counts are those of the RTL with
-three gate pipelines.
+``hhe_seq`` runs these phases. The number of gate pipelines is the parameter
+``GATE_PIPES`` of ``hhe``. The first synthesis gave about 68,000 cells with
+three pipelines against the planned 33,000, and two pipelines come nearer the
+plan, so the build uses two. Both give identical results. With two pipelines
+the cell update takes 384 cycles plus its pipeline, because each pipeline
+computes three gates for every two compartments.
 
 ===================  ====================================================================  ==============
 phase                work                                                                  cycles
@@ -230,14 +236,15 @@ phase                work                                                       
 idle                 bus accesses to the memories are served                               --
 start                strobe through the ring's input and middle stages, bank swap,          4
                      shadow load, site update, first reads
-cell update          256 compartments in order, one a cycle: gates, conductance, d and b   256 + pipeline
+cell update          256 compartments in order: gates, conductance, d and b                256 or 384 + pipeline
 elimination          rounds of one slot per neuron, local index 31 down to 0               see below
 back-substitution    rounds of one slot per neuron, local index 0 up to 31, spikes          256 + pipeline
 ===================  ====================================================================  ==============
 
 The step is done when the last V is written. Its length is counted from the
 cycle in which the strobe is at the ``ring_in_step`` pin to the cycle of the
-last V write, both included, and is at most 1,100 cycles for any topology.
+last V write, both included, and is at most 1,100 cycles for any topology
+with three gate pipelines, and at most 1,250 with two.
 
 Elimination and back-substitution work in rounds. Each round gives each
 neuron one slot, in neuron order, and a neuron's slot handles its next
@@ -251,9 +258,9 @@ written back in the solve memories, and a round that holds such an update
 runs 16 cycles, because each slot then needs two reads and two writes on each
 solve memory. Since both templates place the slots alike, a neuron's
 successive slots are always 10 or 16 cycles apart, and an assertion checks
-that the spacing never falls below the loop length. An all-chain step takes
-about 890 cycles, an all-star step (every compartment a child of the root)
-about 1,070.
+that the spacing never falls below the loop length. With three pipelines an
+all-chain step takes about 890 cycles and an all-star step (every compartment
+a child of the root) about 1,070. Two pipelines add 128 cycles to each.
 
 Back-substitution forwards each new V in a register of its neuron, so a child
 whose parent is the previous compartment never reads V through the memory.
