@@ -1,0 +1,121 @@
+# kaposvar-hhe build and checks; build/ holds every result
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# The netlist takes the RTL's own GATE_PIPES, which is what sign-off compares
+# it with; give GATE_PIPES only for a trial build.
+GATE_PIPES ?=
+
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1))
+HHE_RTL := $(call design_files,design.json)
+PAIR_RTL := $(if $(wildcard designs/hhe_pair.json),$(call design_files,designs/hhe_pair.json))
+
+HHE_SYNTH_DIR = build/hhe/synth
+HHE_NETLIST = $(HHE_SYNTH_DIR)/hhe.v
+HHE_UNITS_REPORT = build/hhe/synth-units/units.txt
+PAIR_NETLIST = build/hhe_pair/synth/hhe_pair.v
+
+# The layout flow through placement defines the targets floorplan, place and
+# check-floorplan. Its last database holds the stitched scan chains.
+HHE_PLACED_ODB ?= build/hhe/flow/results/ihp-sg13g2/hhe/base/3_place.odb
+HHE_PLACED_DEF = $(HHE_PLACED_ODB:.odb=.def)
+HHE_PLACED_NETLIST = $(HHE_PLACED_ODB:.odb=.netlist.v)
+
+include tools/tools.mk
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place check-floorplan:
+	@echo "the layout flow (flow/flow.mk) is not in this checkout"
+	@exit 1
+endif
+
+help:
+	@echo "targets: bench synth synth-pair synth-units place equiv early ci signoff views-sdc"
+
+# testbench on the RTL
+bench:
+	scripts/bench.sh
+
+# synthesis
+synth: $(HHE_NETLIST)
+
+synth-units: $(HHE_UNITS_REPORT)
+
+synth-pair: $(PAIR_NETLIST)
+
+# both pipeline counts, for the size decision
+synth-pipes2 synth-pipes3: synth-pipes%:
+	$(MAKE) --no-print-directory build/hhe/synth-pipes$*/hhe.v GATE_PIPES=$* HHE_SYNTH_DIR=build/hhe/synth-pipes$*
+
+# equivalence of the last placed netlist with the RTL
+equiv: equiv-placed
+
+# Constraints for timing views: the port drivers name the slow library's
+# buffer, which the views must not carry into their arcs.
+VIEWS_SDC = build/hhe/constraints/hhe_func_views.sdc build/hhe/constraints/hhe_shift_views.sdc
+
+views-sdc: $(VIEWS_SDC)
+
+build/hhe/constraints/%_views.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+# sign-off
+SIGNOFF ?= signoff
+
+front:
+	$(SIGNOFF) run signoff/hhe.toml --only lock,design,bench --out build/signoff/hhe.ci
+
+mutants:
+	$(SIGNOFF) run signoff/hhe.toml --only mutants --out build/signoff/hhe.mutants
+
+early: early-hhe early-pair
+
+early-hhe: $(HHE_PLACED_DEF)
+	$(SIGNOFF) run signoff/hhe.toml --early $(HHE_PLACED_DEF) --out build/signoff/hhe.early
+
+early-pair: $(PAIR_NETLIST)
+	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=r0 --early $(PAIR_NETLIST) --out build/signoff/hhe_pair-r0.early
+	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=mx --early $(PAIR_NETLIST) --out build/signoff/hhe_pair-mx.early
+
+placement-check:
+	$(MAKE) --no-print-directory check-floorplan
+
+# Every level from a clean build, then the whole sign-off one level at a time.
+signoff:
+	$(MAKE) synth synth-pair
+	$(MAKE) final pair-final
+	$(SIGNOFF) run signoff/hhe.toml --out build/signoff/hhe
+	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=r0 --out build/signoff/hhe_pair-r0
+	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=mx --out build/signoff/hhe_pair-mx
+
+# CI: each step runs whatever the others gave. A step that fails counts as
+# open while signoff/pending lists it under its own name. Mutants join once
+# the bench passes, since every mutant reruns the whole bench.
+CI_STEPS = front mutants place equiv early-hhe early-pair placement-check
+
+bench_passes = python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/hhe.ci/report.json"))["checks"]["bench"]["status"] != "pass")' 2> /dev/null
+
+ci:
+	@mkdir -p build/ci
+	@: > build/ci/steps.txt
+	@for step in $(CI_STEPS); do \
+	    echo "=== ci step $$step"; \
+	    if [ $$step = mutants ] && ! $(bench_passes); then \
+	        echo "$$step skipped (the bench does not pass yet)" >> build/ci/steps.txt; continue; \
+	    fi; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	    listed=$$(grep -Ec "^$$step[[:space:]]" signoff/pending || true); \
+	    if [ $$result = failed ] && [ $$listed != 0 ]; then result=open; fi; \
+	    if [ $$result = passed ] && [ $$listed != 0 ]; then result="failed (it passes, so signoff/pending must drop it)"; fi; \
+	    echo "$$step $$result" >> build/ci/steps.txt; \
+	done
+	@echo "=== ci steps"
+	@cat build/ci/steps.txt
+	@! grep -q ' failed' build/ci/steps.txt
+
+.PHONY: help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants early early-hhe early-pair \
+        placement-check signoff ci

@@ -1,0 +1,44 @@
+include = "signoff/hhe.limits.toml"
+design = "design.json"
+
+# clk_fabric is clk_core divided by two at the chip's clock generator, edge-aligned
+related_clocks = [["clk_core", "clk_fabric"]]
+
+# No [[crossing]] names the resets. Both are synchronous inputs with port
+# budgets, each captured by one register of its own clock, and the clocks are
+# related, so the netlist has no crossing to list.
+
+[files]
+synth = "build/hhe/synth/hhe.v"
+def = "build/hhe/flow/results/ihp-sg13g2/hhe/base/6_final.def"
+gds = "build/hhe/flow/results/ihp-sg13g2/hhe/base/6_final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/hhe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hhe_shift.sdc"]
+
+# kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# A chain that passes from clk_fabric flops to clk_core flops gets a lockup
+# latch at the crossing, so shift holds the fabric flop's bit for half a cycle.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan flow puts where a chain crosses from clk_fabric to clk_core"
