@@ -117,7 +117,10 @@ first. The four 64-bit memories share the one staging register. Reading either h
 register is cleared by a core reset.
 
 Memory accesses wait while a step runs and are served once the step is done,
-so a step never stretches. A memory access that the core has taken before the
+so a step never stretches. A low-half write of a 64-bit window touches only
+the staging register and is answered at once, also during a step. Bytes of a
+high-half write that ``wstrb`` leaves out come from the staging register, not
+from the memory word. A memory access that the core has taken before the
 strobe reaches the ring's middle stage completes before the engine's first
 memory access. A read made during a step therefore returns the value after
 that step.
@@ -164,4 +167,5 @@ fabric reset ends                the port opens within 8 ``clk_fabric`` cycles, 
 ``scan_mode`` high               no internal clear acts
 ===============================  =============================================================================
 
-Memory contents survive every reset.
+Memory contents survive every reset. A write that a reset ends (SLVERR) or
+abandons may or may not have been carried out, so the host writes it again.

@@ -241,10 +241,16 @@ elimination          rounds of one slot per neuron, local index 31 down to 0    
 back-substitution    rounds of one slot per neuron, local index 0 up to 31, spikes          256 + pipeline
 ===================  ====================================================================  ==============
 
-The step is done when the last V is written. Its length is counted from the
-cycle in which the strobe is at the ``ring_in_step`` pin to the cycle of the
-last V write, both included, and is at most 1,100 cycles for any topology
-with three gate pipelines, and at most 1,250 with two.
+Cycle n is the clock period that ends with rising edge n of ``clk_core``. A
+strobe is at the ``ring_in_step`` pin in cycle n when the pin is high at edge
+n, so the input stage holds it in cycle n+1 and the middle stage in cycle n+2.
+The step is done in the cycle in which the last V write is requested (the
+wrapper takes it at the end of that cycle). The step's length counts the
+cycles from the strobe at the pin to that cycle, both included, and is at most
+1,100 cycles for any topology with three gate pipelines, and at most 1,250
+with two. With a length of L, a strobe at the pin L-2 cycles after the step's
+own strobe reaches the middle stage in the done cycle and sets overrun, and one
+a cycle later starts the next step.
 
 Elimination and back-substitution work in rounds. Each round gives each
 neuron one slot, in neuron order, and a neuron's slot handles its next
@@ -275,8 +281,8 @@ ring's middle stage the sequencer takes one of three actions:
 * The engine is idle and run enable is set: the step starts. The banks swap,
   the working copies of the configuration are loaded from the written ones,
   and the sites update their stimulus.
-* A step is running (from the cycle the strobe is in the middle stage through
-  the last V write): the strobe is ignored and the sticky overrun bit is set.
+* A step is running (from the cycle its strobe is in the middle stage through
+  its done cycle): the strobe is ignored and the sticky overrun bit is set.
 * Run enable is clear and no step is running: the strobe is ignored, nothing
   else happens.
 
@@ -311,7 +317,8 @@ dropped, even if an entry leaves in the same cycle, and sets the sticky
 queue-drop bit. The spike packet's step count is the number of steps completed since the
 core's reset before this one (the first step has count 0). A synaptic packet
 consumed in the cycle of an accepted strobe goes to the bank that becomes the
-write bank with that strobe. During a core reset the ring outputs no valid
+write bank with that strobe, and is compared with the instance id that the
+strobe loads. During a core reset the ring outputs no valid
 packet and no strobe, and drops what arrives.
 
 Configuration
