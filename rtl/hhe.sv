@@ -1,6 +1,6 @@
 // Top of the engine macro, connecting the units, memory wrappers and clock gates
 module hhe #(
-  parameter int GATE_PIPES = 3
+  parameter int GATE_PIPES = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_fabric,
@@ -182,6 +182,7 @@ module hhe #(
   end
 
   // ring
+  logic        strobe_in;
   logic        strobe_mid;
   logic        syn_valid;
   logic [3:0]  syn_site;
@@ -202,6 +203,7 @@ module hhe #(
     .step_count(step_count),
     .spike_valid(spike_valid),
     .spike_neuron(spike_neuron),
+    .strobe_in(strobe_in),
     .strobe_mid(strobe_mid),
     .syn_valid(syn_valid),
     .syn_site(syn_site),
@@ -217,20 +219,14 @@ module hhe #(
   logic         hines_clock_en;
   logic         cell_vm_read_en;
   logic [7:0]   cell_vm_read_addr;
-  logic         cell_hn_read_en;
-  logic [7:0]   cell_hn_read_addr;
+  logic         seq_hn_read_en;
+  logic [7:0]   seq_hn_read_addr;
   logic         cell_topo_en;
   logic [7:0]   cell_topo_addr;
-  logic [2:0]   pipe_valid;
-  logic [47:0]  pipe_voltage;
-  logic [35:0]  pipe_state;
-  logic [2:0]   pipe_rate_en;
-  logic [23:0]  pipe_rate_addr;
-  logic [191:0] pipe_rate_rdata;
-  logic [35:0]  pipe_next_state;
-  logic [2:0]   cell_rate_en;
-  logic [23:0]  cell_rate_addr;
-  logic [191:0] rate_rdata;
+  logic         seq_pipe_valid;
+  logic [1:0]   seq_pipe_phase;
+  logic         seq_hn_write_en;
+  logic [7:0]   seq_hn_write_addr;
   logic [15:0]  cond_voltage;
   logic [11:0]  cond_m;
   logic [11:0]  cond_h;
@@ -243,10 +239,6 @@ module hhe #(
   logic [7:0]   cell_vm_write_addr;
   logic [31:0]  cell_vm_write_data;
   logic [31:0]  cell_vm_write_mask;
-  logic         cell_hn_write_en;
-  logic [7:0]   cell_hn_write_addr;
-  logic [31:0]  cell_hn_write_data;
-  logic [31:0]  cell_hn_write_mask;
   logic         cell_diag_write_en;
   logic [7:0]   cell_diag_write_addr;
   logic [31:0]  cell_diag_write_data;
@@ -268,6 +260,7 @@ module hhe #(
   ) u_seq (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .strobe_in(strobe_in),
     .strobe_mid(strobe_mid),
     .run_enable(run_enable),
     .step_start(step_start),
@@ -285,27 +278,18 @@ module hhe #(
     .hines_clock_en(hines_clock_en),
     .vm_read_en(cell_vm_read_en),
     .vm_read_addr(cell_vm_read_addr),
-    .vm_rdata(vm_a_rdata[27:0]),
-    .hn_read_en(cell_hn_read_en),
-    .hn_read_addr(cell_hn_read_addr),
-    .hn_rdata(hn_a_rdata[23:0]),
+    .vm_rdata(vm_a_rdata[15:0]),
+    .hn_read_en(seq_hn_read_en),
+    .hn_read_addr(seq_hn_read_addr),
     .topo_read_en(cell_topo_en),
     .topo_read_addr(cell_topo_addr),
     .topo_spike(topo_rdata[56]),
-    .pipe_valid(pipe_valid),
-    .pipe_voltage(pipe_voltage),
-    .pipe_state(pipe_state),
-    .pipe_rate_en(pipe_rate_en),
-    .pipe_rate_addr(pipe_rate_addr),
-    .pipe_rate_rdata(pipe_rate_rdata),
-    .pipe_next_state(pipe_next_state),
-    .rate_en(cell_rate_en),
-    .rate_addr(cell_rate_addr),
-    .rate_rdata(rate_rdata),
+    .pipe_valid(seq_pipe_valid),
+    .pipe_phase(seq_pipe_phase),
+    .hn_write_en(seq_hn_write_en),
+    .hn_write_addr(seq_hn_write_addr),
     .cond_voltage(cond_voltage),
     .cond_m(cond_m),
-    .cond_h(cond_h),
-    .cond_n(cond_n),
     .cond_diagonal(cond_diagonal),
     .cond_rhs(cond_rhs),
     .site_compartment(site_compartment),
@@ -313,10 +297,6 @@ module hhe #(
     .vm_write_addr(cell_vm_write_addr),
     .vm_write_data(cell_vm_write_data),
     .vm_write_mask(cell_vm_write_mask),
-    .hn_write_en(cell_hn_write_en),
-    .hn_write_addr(cell_hn_write_addr),
-    .hn_write_data(cell_hn_write_data),
-    .hn_write_mask(cell_hn_write_mask),
     .diag_write_en(cell_diag_write_en),
     .diag_write_addr(cell_diag_write_addr),
     .diag_write_data(cell_diag_write_data),
@@ -331,15 +311,19 @@ module hhe #(
   );
 
   // unit clocks
+  logic clk_cell;
   logic clk_gate_m;
   logic clk_gate_h;
-  logic clk_gate_n;
   logic clk_cond;
   logic clk_sites;
   logic clk_hines;
-  logic third_pipe_clock_en;
 
-  assign third_pipe_clock_en = (GATE_PIPES == 3) && cell_clock_en;
+  hhe_clock_gate u_cg_cell (
+    .clk(clk_core),
+    .enable(cell_clock_en),
+    .test_enable(scan_en),
+    .gclk(clk_cell)
+  );
 
   hhe_clock_gate u_cg_gate_m (
     .clk(clk_core),
@@ -353,13 +337,6 @@ module hhe #(
     .enable(cell_clock_en),
     .test_enable(scan_en),
     .gclk(clk_gate_h)
-  );
-
-  hhe_clock_gate u_cg_gate_n (
-    .clk(clk_core),
-    .enable(third_pipe_clock_en),
-    .test_enable(scan_en),
-    .gclk(clk_gate_n)
   );
 
   hhe_clock_gate u_cg_cond (
@@ -383,44 +360,251 @@ module hhe #(
     .gclk(clk_hines)
   );
 
+  // band crossing
+  // Every signal between the north band and the south half passes two plain
+  // registers, which the placer can spread along the spine (0.6 to 1.2 mm of
+  // wire). They stay outside the units, so that no region fences them in.
+  logic [20:0] up_control [2];
+  logic [27:0] up_state [2];
+  logic [35:0] down_gates [2];
+  logic        north_hn_read_en;
+  logic [7:0]  north_hn_read_addr;
+  logic        north_hn_write_en;
+  logic [7:0]  north_hn_write_addr;
+  logic        north_valid;
+  // only the two-pipe steering reads the phase
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  north_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] north_voltage;
+  logic [11:0] north_m;
+  logic [11:0] new_m;
+  logic [11:0] new_h;
+  logic [11:0] new_n;
+
+  always_ff @(posedge clk_cell or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      up_control[0] <= '0;
+      up_control[1] <= '0;
+    end else begin
+      up_control[0] <= {seq_hn_read_en, seq_hn_read_addr, seq_hn_write_en, seq_hn_write_addr,
+                        seq_pipe_valid, seq_pipe_phase};
+      up_control[1] <= up_control[0];
+    end
+  end
+
+  always_ff @(posedge clk_cell) begin
+    up_state[0]   <= vm_a_rdata[27:0];
+    up_state[1]   <= up_state[0];
+    down_gates[0] <= {new_n, new_h, new_m};
+    down_gates[1] <= down_gates[0];
+  end
+
+  assign {north_hn_read_en, north_hn_read_addr, north_hn_write_en, north_hn_write_addr,
+          north_valid, north_phase} = up_control[1];
+  assign {north_m, north_voltage} = up_state[1];
+  assign {cond_n, cond_h, cond_m} = down_gates[1];
+
   // gate pipelines
-  // With two pipes the third gate gets no clock and its outputs are not read,
-  // so synthesis removes it.
+  logic [15:0]  pipe_voltage [GATE_PIPES];
+  logic [11:0]  pipe_state [GATE_PIPES];
+  logic         pipe_rate_en [GATE_PIPES];
+  logic [7:0]   pipe_rate_addr [GATE_PIPES];
+  logic [63:0]  pipe_rate_rdata [GATE_PIPES];
+  logic [11:0]  pipe_next_state [GATE_PIPES];
+  logic [2:0]   cell_rate_en;
+  logic [23:0]  cell_rate_addr;
+  logic [63:0]  rate_m_rdata;
+  logic [63:0]  rate_h_rdata;
+  logic [63:0]  rate_n_rdata;
+
   hhe_gate u_gate_m (
     .clk(clk_gate_m),
     .rst_n(core_rst_n),
-    .valid(pipe_valid[0]),
-    .voltage(pipe_voltage[15:0]),
-    .state(pipe_state[11:0]),
+    .valid(north_valid),
+    .voltage(pipe_voltage[0]),
+    .state(pipe_state[0]),
     .rate_en(pipe_rate_en[0]),
-    .rate_addr(pipe_rate_addr[7:0]),
-    .rate_rdata(pipe_rate_rdata[63:0]),
-    .next_state(pipe_next_state[11:0])
+    .rate_addr(pipe_rate_addr[0]),
+    .rate_rdata(pipe_rate_rdata[0]),
+    .next_state(pipe_next_state[0])
   );
 
   hhe_gate u_gate_h (
     .clk(clk_gate_h),
     .rst_n(core_rst_n),
-    .valid(pipe_valid[1]),
-    .voltage(pipe_voltage[31:16]),
-    .state(pipe_state[23:12]),
+    .valid(north_valid),
+    .voltage(pipe_voltage[1]),
+    .state(pipe_state[1]),
     .rate_en(pipe_rate_en[1]),
-    .rate_addr(pipe_rate_addr[15:8]),
-    .rate_rdata(pipe_rate_rdata[127:64]),
-    .next_state(pipe_next_state[23:12])
+    .rate_addr(pipe_rate_addr[1]),
+    .rate_rdata(pipe_rate_rdata[1]),
+    .next_state(pipe_next_state[1])
   );
 
-  hhe_gate u_gate_n (
-    .clk(clk_gate_n),
-    .rst_n(core_rst_n),
-    .valid(pipe_valid[2]),
-    .voltage(pipe_voltage[47:32]),
-    .state(pipe_state[35:24]),
-    .rate_en(pipe_rate_en[2]),
-    .rate_addr(pipe_rate_addr[23:16]),
-    .rate_rdata(pipe_rate_rdata[191:128]),
-    .next_state(pipe_next_state[35:24])
-  );
+  generate
+    if (GATE_PIPES == 3) begin : g_gate_n
+      logic clk_gate_n;
+
+      hhe_clock_gate u_cg_gate_n (
+        .clk(clk_core),
+        .enable(cell_clock_en),
+        .test_enable(scan_en),
+        .gclk(clk_gate_n)
+      );
+
+      hhe_gate u_gate_n (
+        .clk(clk_gate_n),
+        .rst_n(core_rst_n),
+        .valid(north_valid),
+        .voltage(pipe_voltage[2]),
+        .state(pipe_state[2]),
+        .rate_en(pipe_rate_en[2]),
+        .rate_addr(pipe_rate_addr[2]),
+        .rate_rdata(pipe_rate_rdata[2]),
+        .next_state(pipe_next_state[2])
+      );
+
+      // one gate per pipe
+      assign pipe_voltage[0]    = north_voltage;
+      assign pipe_voltage[1]    = north_voltage;
+      assign pipe_voltage[2]    = north_voltage;
+      assign pipe_state[0]      = north_m;
+      assign pipe_state[1]      = hn_a_rdata[11:0];
+      assign pipe_state[2]      = hn_a_rdata[23:12];
+      assign cell_rate_en       = {pipe_rate_en[2], pipe_rate_en[1], pipe_rate_en[0]};
+      assign cell_rate_addr     = {pipe_rate_addr[2], pipe_rate_addr[1], pipe_rate_addr[0]};
+      assign pipe_rate_rdata[0] = rate_m_rdata;
+      assign pipe_rate_rdata[1] = rate_h_rdata;
+      assign pipe_rate_rdata[2] = rate_n_rdata;
+      assign new_m              = pipe_next_state[0];
+      assign new_h              = pipe_next_state[1];
+      assign new_n              = pipe_next_state[2];
+    end else begin : g_gate_steer
+      // The three gates of two compartments A, B share both pipes over three
+      // cycles: (m A, h A), (n A, m B), (h B, n B). Each table follows the
+      // same pattern at the request and three cycles later at the data, and
+      // the results are realigned per compartment, one cycle after the
+      // second pipe's last gate. This logic stays in the north band.
+      localparam int MEM_LATENCY  = 3;
+      localparam int GATE_LATENCY = 13;
+
+      logic [1:0]  phase_pipe [GATE_LATENCY];
+      logic [1:0]  request_phase;
+      logic [1:0]  data_phase;
+      logic [1:0]  output_phase;
+      logic [15:0] held_voltage;
+      logic [11:0] held_state_0;
+      logic [11:0] held_state_1;
+      logic [11:0] held_m;
+      logic [11:0] held_h;
+
+      always_ff @(posedge clk_cell or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          for (int i = 0; i < GATE_LATENCY; i++) begin
+            phase_pipe[i] <= '0;
+          end
+        end else begin
+          phase_pipe[0] <= north_phase;
+          for (int i = 1; i < GATE_LATENCY; i++) begin
+            phase_pipe[i] <= phase_pipe[i-1];
+          end
+        end
+      end
+
+      assign request_phase = phase_pipe[0];
+      assign data_phase    = phase_pipe[MEM_LATENCY];
+      assign output_phase  = phase_pipe[GATE_LATENCY-1];
+
+      // operands
+      always_comb begin
+        case (north_phase)
+          2'd0: begin
+            pipe_voltage[0] = north_voltage;
+            pipe_state[0]   = north_m;
+            pipe_voltage[1] = north_voltage;
+            pipe_state[1]   = hn_a_rdata[11:0];
+          end
+          2'd1: begin
+            pipe_voltage[0] = held_voltage;
+            pipe_state[0]   = held_state_0;
+            pipe_voltage[1] = north_voltage;
+            pipe_state[1]   = north_m;
+          end
+          default: begin
+            pipe_voltage[0] = held_voltage;
+            pipe_state[0]   = held_state_0;
+            pipe_voltage[1] = held_voltage;
+            pipe_state[1]   = held_state_1;
+          end
+        endcase
+      end
+
+      always_ff @(posedge clk_cell) begin
+        if (north_phase == 2'd0) begin
+          held_voltage <= north_voltage;
+          held_state_0 <= hn_a_rdata[23:12];
+        end else if (north_phase == 2'd1) begin
+          held_voltage <= north_voltage;
+          held_state_0 <= hn_a_rdata[11:0];
+          held_state_1 <= hn_a_rdata[23:12];
+        end
+      end
+
+      // tables
+      always_comb begin
+        case (request_phase)
+          2'd0: begin
+            cell_rate_en   = {1'b0, pipe_rate_en[1], pipe_rate_en[0]};
+            cell_rate_addr = {8'd0, pipe_rate_addr[1], pipe_rate_addr[0]};
+          end
+          2'd1: begin
+            cell_rate_en   = {pipe_rate_en[0], 1'b0, pipe_rate_en[1]};
+            cell_rate_addr = {pipe_rate_addr[0], 8'd0, pipe_rate_addr[1]};
+          end
+          2'd2: begin
+            cell_rate_en   = {pipe_rate_en[1], pipe_rate_en[0], 1'b0};
+            cell_rate_addr = {pipe_rate_addr[1], pipe_rate_addr[0], 8'd0};
+          end
+          default: begin
+            cell_rate_en   = 3'b000;
+            cell_rate_addr = 24'd0;
+          end
+        endcase
+      end
+
+      always_comb begin
+        case (data_phase)
+          2'd0: begin
+            pipe_rate_rdata[0] = rate_m_rdata;
+            pipe_rate_rdata[1] = rate_h_rdata;
+          end
+          2'd1: begin
+            pipe_rate_rdata[0] = rate_n_rdata;
+            pipe_rate_rdata[1] = rate_m_rdata;
+          end
+          default: begin
+            pipe_rate_rdata[0] = rate_h_rdata;
+            pipe_rate_rdata[1] = rate_n_rdata;
+          end
+        endcase
+      end
+
+      // results per compartment
+      always_ff @(posedge clk_cell) begin
+        if (output_phase == 2'd0) begin
+          held_m <= pipe_next_state[0];
+          held_h <= pipe_next_state[1];
+        end else if (output_phase == 2'd1) begin
+          held_m <= pipe_next_state[1];
+        end
+      end
+
+      assign new_m = held_m;
+      assign new_h = (output_phase == 2'd1) ? held_h : pipe_next_state[0];
+      assign new_n = (output_phase == 2'd1) ? pipe_next_state[0] : pipe_next_state[1];
+    end
+  endgenerate
 
   // conductances and sites
   hhe_cond u_cond (
@@ -547,10 +731,6 @@ module hhe #(
   );
 
   // rate tables
-  logic [63:0] rate_m_rdata;
-  logic [63:0] rate_h_rdata;
-  logic [63:0] rate_n_rdata;
-
   hhe_sram_1p u_rate_m (
     .clk(clk_core),
     .scan_en(scan_en),
@@ -587,8 +767,6 @@ module hhe #(
     .rdata(rate_n_rdata)
   );
 
-  assign rate_rdata = {rate_n_rdata, rate_h_rdata, rate_m_rdata};
-
   // topology
   hhe_sram_1p u_topology (
     .clk(clk_core),
@@ -603,6 +781,12 @@ module hhe #(
   );
 
   // state memories
+  logic [31:0] north_hn_write_data;
+  logic [31:0] north_hn_write_mask;
+
+  assign north_hn_write_data = north_hn_write_en ? {8'd0, new_n, new_h} : 32'd0;
+  assign north_hn_write_mask = north_hn_write_en ? 32'h00FF_FFFF : 32'd0;
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] vm_b_rdata;
   logic [31:0] hn_b_rdata;
@@ -630,17 +814,17 @@ module hhe #(
     .clk(clk_core),
     .scan_en(scan_en),
     .hold(mem_hold),
-    .a_en({bus_mem_en[5], 1'b0, cell_hn_read_en}),
+    .a_en({bus_mem_en[5], 1'b0, north_hn_read_en}),
     .a_we({bus_we[5], 1'b0, 1'b0}),
-    .a_addr({bus_addr[5], 8'd0, cell_hn_read_addr}),
+    .a_addr({bus_addr[5], 8'd0, north_hn_read_addr}),
     .a_wdata({bus_wdata[5][31:0], 64'd0}),
     .a_bm({bus_bm[5][31:0], 64'd0}),
     .a_rdata(hn_a_rdata),
-    .b_en({2'b00, cell_hn_write_en}),
-    .b_we({2'b00, cell_hn_write_en}),
-    .b_addr({16'd0, cell_hn_write_addr}),
-    .b_wdata({64'd0, cell_hn_write_data}),
-    .b_bm({64'd0, cell_hn_write_mask}),
+    .b_en({2'b00, north_hn_write_en}),
+    .b_we({2'b00, north_hn_write_en}),
+    .b_addr({16'd0, north_hn_write_addr}),
+    .b_wdata({64'd0, north_hn_write_data}),
+    .b_bm({64'd0, north_hn_write_mask}),
     .b_rdata(hn_b_rdata)
   );
 

@@ -2,8 +2,8 @@
 // give m^3 h and n^4, which scale the class's peak conductances, and these
 // build the diagonal d and the right-hand side b with the sums saturating
 // in the order of the specification. Operands enter together, except the
-// synaptic current, which is taken 13 cycles later in the cycle of the last
-// sum. The diagonal leaves after 10 cycles and the right-hand side after 14.
+// synaptic current, which is taken 15 cycles later in the cycle of the last
+// sum. The diagonal leaves after 10 cycles and the right-hand side after 16.
 module hhe_cond (
   input  logic         clk,
   input  logic [15:0]  voltage,
@@ -51,14 +51,46 @@ module hhe_cond (
     end
   end
 
-  function automatic logic [15:0] coef(input logic [1:0] class_sel, input int index);
-    coef = class_coef[16 * (7 * int'(class_sel) + index) +: 16];
-  endfunction
+  logic [15:0] coef_table [4][7];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 7; j++) begin
+        coef_table[k][j] = class_coef[16 * (7 * k + j) +: 16];
+      end
+    end
+  end
+
+  // coefficient registers
+  // Each is selected a cycle before its use with the class of the previous
+  // stage, so the register adds no latency and the 4:1 selection and its
+  // fan-out stay out of the products.
+  logic [15:0] gk_coef;
+  logic [15:0] gna_coef;
+  logic [15:0] diag_cdt_coef;
+  logic [15:0] diag_gl_coef;
+  logic [15:0] cdt_coef;
+  logic [15:0] ena_coef;
+  logic [15:0] ek_coef;
+  logic [15:0] gl_coef;
+  logic [15:0] el_coef;
+
+  always_ff @(posedge clk) begin
+    gk_coef       <= coef_table[class_pipe[2]][GK];
+    gna_coef      <= coef_table[class_pipe[4]][GNA];
+    diag_cdt_coef <= coef_table[class_pipe[5]][CDT];
+    diag_gl_coef  <= coef_table[class_pipe[5]][GL];
+    cdt_coef      <= coef_table[class_pipe[7]][CDT];
+    ena_coef      <= coef_table[class_pipe[7]][ENA];
+    ek_coef       <= coef_table[class_pipe[8]][EK];
+    gl_coef       <= coef_table[class_pipe[9]][GL];
+    el_coef       <= coef_table[class_pipe[9]][EL];
+  end
 
   // operand delays
   logic [11:0] m_hold [2];
   logic [11:0] h_hold [4];
-  logic [15:0] voltage_hold [8];
+  logic [15:0] voltage_hold [9];
   logic [23:0] asum_hold [9];
 
   always_ff @(posedge clk) begin
@@ -70,11 +102,9 @@ module hhe_cond (
     for (int i = 1; i < 4; i++) begin
       h_hold[i] <= h_hold[i-1];
     end
-    for (int i = 1; i < 8; i++) begin
-      voltage_hold[i] <= voltage_hold[i-1];
-    end
     for (int i = 1; i < 9; i++) begin
-      asum_hold[i] <= asum_hold[i-1];
+      voltage_hold[i] <= voltage_hold[i-1];
+      asum_hold[i]    <= asum_hold[i-1];
     end
   end
 
@@ -142,20 +172,20 @@ module hhe_cond (
 
   hhe_mul #(
     .AW(16), .BW(12), .ASIGNED(1'b0), .BSIGNED(1'b0),
-    .SHIFT(12), .OW(16), .OSIGNED(1'b0), .STAGES(2)
+    .SHIFT(12), .OW(16), .OSIGNED(1'b0), .STAGES(3)
   ) u_gk_mul (
     .clk(clk),
-    .a(coef(class_pipe[3], GK)),
+    .a(gk_coef),
     .b(n4),
     .y(gk)
   );
 
   hhe_mul #(
     .AW(16), .BW(12), .ASIGNED(1'b0), .BSIGNED(1'b0),
-    .SHIFT(12), .OW(16), .OSIGNED(1'b0), .STAGES(2)
+    .SHIFT(12), .OW(16), .OSIGNED(1'b0), .STAGES(3)
   ) u_gna_mul (
     .clk(clk),
-    .a(coef(class_pipe[5], GNA)),
+    .a(gna_coef),
     .b(m3h),
     .y(gna)
   );
@@ -167,17 +197,20 @@ module hhe_cond (
   end
 
   // diagonal
-  // The first three sums stay below 2^18, so only the sum with asum needs
-  // saturation.
-  logic [17:0]        conductance_sum;
+  // C/dt, gk and gL are summed while gna is still in its product. The four
+  // conductances stay below 2^18, so only the sum with asum can saturate and
+  // one saturation at the end gives the specified result.
+  logic [17:0]        conductance_part;
+  logic [17:0]        conductance_hold;
   logic signed [24:0] diagonal_sum;
 
   always_ff @(posedge clk) begin
-    conductance_sum <= 18'(coef(class_pipe[7], CDT)) + 18'(gna) + 18'(gk_hold[1])
-                       + 18'(coef(class_pipe[7], GL));
+    conductance_part <= 18'(diag_cdt_coef) + 18'(diag_gl_coef) + 18'(gk);
+    conductance_hold <= conductance_part;
   end
 
-  assign diagonal_sum = $signed({7'b0, conductance_sum}) + 25'(signed'(asum_hold[8]));
+  assign diagonal_sum = $signed({7'b0, conductance_hold}) + $signed({9'b0, gna})
+                        + 25'(signed'(asum_hold[8]));
 
   always_ff @(posedge clk) begin
     diagonal <= sat24(diagonal_sum);
@@ -191,41 +224,41 @@ module hhe_cond (
 
   hhe_mul #(
     .AW(16), .BW(16), .ASIGNED(1'b0), .BSIGNED(1'b1),
-    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(2)
+    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(3)
   ) u_capacitive_mul (
     .clk(clk),
-    .a(coef(class_pipe[7], CDT)),
-    .b(voltage_hold[7]),
+    .a(cdt_coef),
+    .b(voltage_hold[8]),
     .y(capacitive_term)
   );
 
   hhe_mul #(
     .AW(16), .BW(16), .ASIGNED(1'b0), .BSIGNED(1'b1),
-    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(2)
+    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(3)
   ) u_sodium_mul (
     .clk(clk),
     .a(gna),
-    .b(coef(class_pipe[7], ENA)),
+    .b(ena_coef),
     .y(sodium_term)
   );
 
   hhe_mul #(
     .AW(16), .BW(16), .ASIGNED(1'b0), .BSIGNED(1'b1),
-    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(2)
+    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(3)
   ) u_potassium_mul (
     .clk(clk),
     .a(gk_hold[2]),
-    .b(coef(class_pipe[8], EK)),
+    .b(ek_coef),
     .y(potassium_term)
   );
 
   hhe_mul #(
     .AW(16), .BW(16), .ASIGNED(1'b0), .BSIGNED(1'b1),
-    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(2)
+    .SHIFT(8), .OW(24), .OSIGNED(1'b1), .STAGES(3)
   ) u_leak_mul (
     .clk(clk),
-    .a(coef(class_pipe[9], GL)),
-    .b(coef(class_pipe[9], EL)),
+    .a(gl_coef),
+    .b(el_coef),
     .y(leak_term)
   );
 

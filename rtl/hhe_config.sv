@@ -1,9 +1,11 @@
-// Core side of the bus. A request is taken once, when its tag differs from
-// the last one taken: register writes act in that cycle and register reads
-// answer in the next, while memory accesses wait for the sequencer's grant,
-// with read data three cycles after it. Every configuration register has a
-// written copy for the bus and a working copy for the engine, loaded at
-// step_start; while the bus port is closed, any request is abandoned.
+// Core side of the bus. The request level, tag and fields of the bus side are
+// registered on clk_core before any decode, and a request is taken once, when
+// the registered tag differs from the last one taken. Register writes act at
+// the take and register reads answer one cycle later. Memory accesses wait for
+// the sequencer's grant and answer one cycle after it (writes) or three cycles
+// after it (reads). Each configuration register has a written copy for the bus
+// and a working copy for the engine, loaded at step_start; while the bus port
+// is closed, any request is abandoned.
 module hhe_config (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,7 +62,34 @@ module hhe_config (
     GROUP_STIMULUS
   } group_t;
 
-  // address decode of the waiting request
+  // bus-side request, registered
+  // The bus side changes its fields and its tag at one clk_fabric edge, so a
+  // single sample of them all is always a consistent request.
+  logic        bus_open;
+  logic        bus_tag;
+  logic        bus_write;
+  logic [15:2] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [3:0]  bus_wstrb;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_open <= 1'b0;
+      bus_tag  <= 1'b0;
+    end else begin
+      bus_open <= port_open;
+      bus_tag  <= req_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_write <= req_write;
+    bus_addr  <= req_addr[15:2];
+    bus_wdata <= req_wdata;
+    bus_wstrb <= req_wstrb;
+  end
+
+  // address decode
   group_t     group;
   logic       mapped;
   logic       memory_wide;
@@ -72,9 +101,9 @@ module hhe_config (
 
   always_comb begin
     group = GROUP_NONE;
-    if (req_addr[15:10] == 6'b0) begin
-      if (req_addr[9:5] == 5'b0) begin
-        case (req_addr[4:2])
+    if (bus_addr[15:10] == 6'b0) begin
+      if (bus_addr[9:5] == 5'b0) begin
+        case (bus_addr[4:2])
           3'd0:    group = GROUP_CTRL;
           3'd1:    group = GROUP_STATUS;
           3'd2:    group = GROUP_COUNT;
@@ -83,31 +112,31 @@ module hhe_config (
           3'd5:    group = GROUP_THRESHOLD;
           default: group = GROUP_NONE;
         endcase
-      end else if (req_addr[9:7] == 3'b010 && req_addr[4:2] != 3'd7) begin
+      end else if (bus_addr[9:7] == 3'b010 && bus_addr[4:2] != 3'd7) begin
         group = GROUP_CLASS;
-      end else if (req_addr[9:6] == 4'b1000) begin
+      end else if (bus_addr[9:6] == 4'b1000) begin
         group = GROUP_TARGET;
-      end else if (req_addr[9:6] == 4'b1010) begin
+      end else if (bus_addr[9:6] == 4'b1010) begin
         group = GROUP_STIMULUS;
       end
     end
   end
 
-  assign memory_wide   = req_addr[15:13] == 3'b001;
-  assign memory_narrow = req_addr[15:12] == 4'b0100;
-  assign memory        = memory_narrow ? {1'b1, req_addr[11:10]} : {1'b0, req_addr[12:11]};
-  assign memory_word   = memory_narrow ? req_addr[9:2] : req_addr[10:3];
+  assign memory_wide   = bus_addr[15:13] == 3'b001;
+  assign memory_narrow = bus_addr[15:12] == 4'b0100;
+  assign memory        = memory_narrow ? {1'b1, bus_addr[11:10]} : {1'b0, bus_addr[12:11]};
+  assign memory_word   = memory_narrow ? bus_addr[9:2] : bus_addr[10:3];
   assign mapped        = group != GROUP_NONE || memory_wide || memory_narrow;
-  assign class_index   = {req_addr[6:5], 3'b000} - {3'b000, req_addr[6:5]} + {2'b00, req_addr[4:2]};
-  assign site_index    = req_addr[5:2];
+  assign class_index   = {bus_addr[6:5], 3'b000} - {3'b000, bus_addr[6:5]} + {2'b00, bus_addr[4:2]};
+  assign site_index    = bus_addr[5:2];
 
   // take a new request
   logic       last_tag;
   logic       answer_pending;
-  logic [2:0] read_wait;
+  logic [2:0] memory_wait;
   logic       take;
 
-  assign take = port_open && req_tag != last_tag && !answer_pending && !bus_mem_req && read_wait == 3'b000;
+  assign take = bus_open && bus_tag != last_tag && !answer_pending && !bus_mem_req && memory_wait == 3'b000;
 
   logic take_register;
   logic take_stage_low;
@@ -115,15 +144,16 @@ module hhe_config (
   logic register_write;
 
   assign take_register  = take && !memory_wide && !memory_narrow;
-  assign take_stage_low = take && memory_wide && req_write && !req_addr[2];
-  assign take_memory    = take && (memory_narrow || (memory_wide && !(req_write && !req_addr[2])));
-  assign register_write = take_register && req_write;
+  assign take_stage_low = take && memory_wide && bus_write && !bus_addr[2];
+  assign take_memory    = take && (memory_narrow || (memory_wide && !(bus_write && !bus_addr[2])));
+  assign register_write = take_register && bus_write;
 
   // answer of a register access, one cycle after the take
-  group_t     answer_group;
-  logic       answer_read;
-  logic       answer_decerr;
-  logic [4:0] answer_index;
+  group_t      answer_group;
+  logic        answer_read;
+  logic        answer_decerr;
+  logic [4:0]  answer_index;
+  logic [23:0] answer_stimulus;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,76 +163,99 @@ module hhe_config (
       answer_index  <= 5'd0;
     end else if (take) begin
       answer_group  <= group;
-      answer_read   <= !req_write;
+      answer_read   <= !bus_write;
       answer_decerr <= !mapped;
       answer_index  <= group == GROUP_CLASS ? class_index : {1'b0, site_index};
     end
   end
 
-  // memory command
-  logic        command_write;
-  logic        command_high;
-  logic [2:0]  command_memory;
-  logic [7:0]  command_word;
-  logic [31:0] command_wdata;
-  logic [3:0]  command_wstrb;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      command_write  <= 1'b0;
-      command_high   <= 1'b0;
-      command_memory <= 3'd0;
-      command_word   <= 8'd0;
-      command_wdata  <= 32'd0;
-      command_wstrb  <= 4'd0;
-    end else if (take_memory) begin
-      command_write  <= req_write;
-      command_high   <= req_addr[2];
-      command_memory <= memory;
-      command_word   <= memory_word;
-      command_wdata  <= req_wdata;
-      command_wstrb  <= req_wstrb;
+  // The stimulus comes from the sites across the die, so the addressed one is
+  // registered at the take and read from there.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      answer_stimulus <= site_stim[24*site_index +: 24];
     end
   end
 
   // staging register of the 64-bit memories
   logic [63:0] staging;
+  logic [31:0] staging_high;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      staging_high[8*b +: 8] = bus_wstrb[b] ? bus_wdata[8*b +: 8] : staging[32 + 8*b +: 8];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staging <= 64'd0;
-    end else if (take && memory_wide && req_write) begin
+    end else if (take && memory_wide && bus_write) begin
       for (int b = 0; b < 4; b++) begin
-        if (req_wstrb[b]) begin
-          staging[32*req_addr[2] + 8*b +: 8] <= req_wdata[8*b +: 8];
+        if (bus_wstrb[b]) begin
+          staging[32*bus_addr[2] + 8*b +: 8] <= bus_wdata[8*b +: 8];
         end
       end
     end
   end
 
-  // grant and source-2 bundle
-  logic        granted;
-  logic [63:0] write_data;
-  logic [63:0] write_mask;
+  // memory command, with the word and mask as the memory will take them
+  logic        command_write;
+  logic        command_high;
+  logic [7:0]  command_select;
+  logic [1:0]  command_read_port;
+  logic        command_narrow;
+  logic [7:0]  command_word;
+  logic [63:0] command_data;
+  logic [63:0] command_mask;
 
-  assign granted    = bus_mem_grant && bus_mem_req;
-  assign write_data = command_memory[2] ? {32'd0, command_wdata} : staging;
-  assign write_mask = command_memory[2] ? {32'd0, {8{command_wstrb[3]}}, {8{command_wstrb[2]}}, {8{command_wstrb[1]}}, {8{command_wstrb[0]}}} : '1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_write     <= 1'b0;
+      command_high      <= 1'b0;
+      command_select    <= 8'd0;
+      command_read_port <= 2'd0;
+      command_narrow    <= 1'b0;
+      command_word      <= 8'd0;
+      command_data      <= 64'd0;
+      command_mask      <= 64'd0;
+    end else if (take_memory) begin
+      command_write     <= bus_write;
+      command_high      <= bus_addr[2];
+      command_select    <= 8'(1) << memory;
+      command_read_port <= memory[1:0];
+      command_narrow    <= memory[2];
+      command_word      <= memory_word;
+      if (memory_narrow) begin
+        command_data <= {32'd0, bus_wdata};
+        command_mask <= {32'd0, {8{bus_wstrb[3]}}, {8{bus_wstrb[2]}}, {8{bus_wstrb[1]}}, {8{bus_wstrb[0]}}};
+      end else begin
+        command_data <= {staging_high, staging[31:0]};
+        command_mask <= '1;
+      end
+    end
+  end
 
-  assign bus_mem_en    = granted ? 8'(1) << command_memory : 8'd0;
-  assign bus_mem_we    = granted && command_write;
-  assign bus_mem_addr  = granted ? command_word : 8'd0;
-  assign bus_mem_wdata = granted && command_write ? write_data : 64'd0;
-  assign bus_mem_bm    = granted && command_write ? write_mask : 64'd0;
+  // source-2 bundle
+  // Only the enables are gated by the grant. The wrappers mask every other
+  // field with its enable, so those are driven straight from the command.
+  logic granted;
+
+  assign granted       = bus_mem_grant && bus_mem_req;
+  assign bus_mem_en    = granted ? command_select : 8'd0;
+  assign bus_mem_we    = command_write;
+  assign bus_mem_addr  = command_word;
+  assign bus_mem_wdata = command_data;
+  assign bus_mem_bm    = command_mask;
 
   // memory read data, three cycles after the grant
   logic [63:0] wide_word;
   logic [31:0] narrow_word;
   logic [31:0] memory_value;
 
-  assign wide_word    = bus_rdata_wide[64*command_memory[1:0] +: 64];
-  assign narrow_word  = bus_rdata_narrow[32*command_memory[1:0] +: 32];
-  assign memory_value = command_memory[2] ? narrow_word : command_high ? wide_word[63:32] : wide_word[31:0];
+  assign wide_word    = bus_rdata_wide[64*command_read_port +: 64];
+  assign narrow_word  = bus_rdata_narrow[32*command_read_port +: 32];
+  assign memory_value = command_narrow ? narrow_word : command_high ? wide_word[63:32] : wide_word[31:0];
 
   // written copies and plain registers
   logic [3:0]        instance_written;
@@ -211,6 +264,7 @@ module hhe_config (
   logic [15:0][7:0]  target_written;
   logic              overrun;
   logic              queue_drop;
+  logic              busy_status;
   logic [15:0]       step_cycles_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,26 +275,26 @@ module hhe_config (
       class_written     <= '0;
       target_written    <= '0;
     end else if (register_write) begin
-      if (group == GROUP_CTRL && req_wstrb[0]) begin
-        run_enable <= req_wdata[0];
+      if (group == GROUP_CTRL && bus_wstrb[0]) begin
+        run_enable <= bus_wdata[0];
       end
-      if (group == GROUP_INSTANCE && req_wstrb[0]) begin
-        instance_written <= req_wdata[3:0];
+      if (group == GROUP_INSTANCE && bus_wstrb[0]) begin
+        instance_written <= bus_wdata[3:0];
       end
-      if (group == GROUP_THRESHOLD && req_wstrb[0]) begin
-        threshold_written[7:0] <= req_wdata[7:0];
+      if (group == GROUP_THRESHOLD && bus_wstrb[0]) begin
+        threshold_written[7:0] <= bus_wdata[7:0];
       end
-      if (group == GROUP_THRESHOLD && req_wstrb[1]) begin
-        threshold_written[15:8] <= req_wdata[15:8];
+      if (group == GROUP_THRESHOLD && bus_wstrb[1]) begin
+        threshold_written[15:8] <= bus_wdata[15:8];
       end
-      if (group == GROUP_CLASS && req_wstrb[0]) begin
-        class_written[class_index][7:0] <= req_wdata[7:0];
+      if (group == GROUP_CLASS && bus_wstrb[0]) begin
+        class_written[class_index][7:0] <= bus_wdata[7:0];
       end
-      if (group == GROUP_CLASS && req_wstrb[1]) begin
-        class_written[class_index][15:8] <= req_wdata[15:8];
+      if (group == GROUP_CLASS && bus_wstrb[1]) begin
+        class_written[class_index][15:8] <= bus_wdata[15:8];
       end
-      if (group == GROUP_TARGET && req_wstrb[0]) begin
-        target_written[site_index] <= req_wdata[7:0];
+      if (group == GROUP_TARGET && bus_wstrb[0]) begin
+        target_written[site_index] <= bus_wdata[7:0];
       end
     end
   end
@@ -248,25 +302,27 @@ module hhe_config (
   // status, where an event wins over a write of one in the same cycle
   logic status_clear;
 
-  assign status_clear = register_write && group == GROUP_STATUS && req_wstrb[0];
+  assign status_clear = register_write && group == GROUP_STATUS && bus_wstrb[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun          <= 1'b0;
       queue_drop       <= 1'b0;
+      busy_status      <= 1'b0;
       step_count       <= 16'd0;
       step_cycles_last <= 16'd0;
     end else begin
       if (overrun_event) begin
         overrun <= 1'b1;
-      end else if (status_clear && req_wdata[1]) begin
+      end else if (status_clear && bus_wdata[1]) begin
         overrun <= 1'b0;
       end
       if (queue_drop_event) begin
         queue_drop <= 1'b1;
-      end else if (status_clear && req_wdata[2]) begin
+      end else if (status_clear && bus_wdata[2]) begin
         queue_drop <= 1'b0;
       end
+      busy_status <= busy;
       if (step_done) begin
         step_count       <= step_count + 16'd1;
         step_cycles_last <= step_cycles;
@@ -290,51 +346,50 @@ module hhe_config (
     end
   end
 
-  // register read data
+  // register read data, from registers of this unit only
   logic [31:0] register_value;
-  logic [23:0] stimulus;
-
-  assign stimulus = site_stim[24*answer_index[3:0] +: 24];
 
   always_comb begin
     register_value = 32'd0;
     case (answer_group)
       GROUP_CTRL:      register_value[0] = run_enable;
-      GROUP_STATUS:    register_value[2:0] = {queue_drop, overrun, busy};
+      GROUP_STATUS:    register_value[2:0] = {queue_drop, overrun, busy_status};
       GROUP_COUNT:     register_value[15:0] = step_count;
       GROUP_CYCLES:    register_value[15:0] = step_cycles_last;
       GROUP_INSTANCE:  register_value[3:0] = instance_written;
       GROUP_THRESHOLD: register_value[15:0] = threshold_written;
       GROUP_CLASS:     register_value[15:0] = class_written[answer_index];
       GROUP_TARGET:    register_value[7:0] = target_written[answer_index[3:0]];
-      GROUP_STIMULUS:  register_value = {{8{stimulus[23]}}, stimulus};
+      GROUP_STIMULUS:  register_value = {{8{answer_stimulus[23]}}, answer_stimulus};
       default:         register_value = 32'd0;
     endcase
   end
 
   // request state and response
+  // The grant reaches the response only through memory_wait, so that rsp_data
+  // is fed from registers of this unit alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_cancelled <= 1'b1;
       last_tag       <= 1'b0;
       answer_pending <= 1'b0;
       bus_mem_req    <= 1'b0;
-      read_wait      <= 3'b000;
+      memory_wait    <= 3'b000;
       rsp_tag        <= 1'b0;
       rsp_data       <= 32'd0;
       rsp_resp       <= RESP_OKAY;
-    end else if (!port_open) begin
+    end else if (!bus_open) begin
       core_cancelled <= 1'b1;
       last_tag       <= 1'b0;
       answer_pending <= 1'b0;
       bus_mem_req    <= 1'b0;
-      read_wait      <= 3'b000;
+      memory_wait    <= 3'b000;
       rsp_tag        <= 1'b0;
     end else begin
       core_cancelled <= 1'b0;
-      read_wait      <= {read_wait[1:0], granted && !command_write};
+      memory_wait    <= {memory_wait[1:0], granted};
       if (take) begin
-        last_tag       <= req_tag;
+        last_tag       <= bus_tag;
         answer_pending <= take_register || take_stage_low;
         bus_mem_req    <= take_memory;
       end
@@ -347,12 +402,12 @@ module hhe_config (
       if (granted) begin
         bus_mem_req <= 1'b0;
       end
-      if (granted && command_write) begin
+      if (memory_wait[0] && command_write) begin
         rsp_tag  <= last_tag;
         rsp_data <= 32'd0;
         rsp_resp <= RESP_OKAY;
       end
-      if (read_wait[2]) begin
+      if (memory_wait[2] && !command_write) begin
         rsp_tag  <= last_tag;
         rsp_data <= memory_value;
         rsp_resp <= RESP_OKAY;

@@ -1,7 +1,7 @@
 // One gate pipeline of the cell update. It takes V and the old gate value,
 // reads the rate table word at V's upper byte, interpolates the steady state
 // and the decay factor with V's lower byte, and takes one exponential-Euler
-// step. The new value leaves 12 cycles after the inputs, one result a cycle.
+// step. The new value leaves 13 cycles after the inputs, one result a cycle.
 module hhe_gate (
   input  logic        clk,
   input  logic        rst_n,
@@ -104,13 +104,13 @@ module hhe_gate (
   // distance to the steady state
   logic signed [16:0] distance;
   logic [15:0]        distance_decay;
-  logic [15:0]        inf_hold [3];
+  logic [15:0]        inf_hold [4];
 
   always_ff @(posedge clk) begin
     distance       <= $signed({1'b0, state_pipe[7], 4'b0000}) - $signed({1'b0, inf});
     distance_decay <= decay;
     inf_hold[0]    <= inf;
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 1; i < 4; i++) begin
       inf_hold[i] <= inf_hold[i-1];
     end
   end
@@ -119,7 +119,7 @@ module hhe_gate (
 
   hhe_mul #(
     .AW(17), .BW(16), .ASIGNED(1'b1), .BSIGNED(1'b0),
-    .SHIFT(16), .OW(17), .OSIGNED(1'b1), .STAGES(2)
+    .SHIFT(16), .OW(17), .OSIGNED(1'b1), .STAGES(3)
   ) u_step_mul (
     .clk(clk),
     .a(distance),
@@ -132,7 +132,7 @@ module hhe_gate (
   logic signed [17:0] y;
   logic [13:0]        rounded;
 
-  assign y       = $signed({2'b00, inf_hold[2]}) + 18'(relaxation);
+  assign y       = $signed({2'b00, inf_hold[3]}) + 18'(relaxation);
   assign rounded = 14'((y + 18'sd8) >>> 4);
 
   always_ff @(posedge clk) begin

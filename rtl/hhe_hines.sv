@@ -272,7 +272,6 @@ module hhe_hines (
   logic [23:0] update_b_delay [15:20];
   logic        forward_short;
   logic        forward_long;
-  logic [23:0] forward_d;
   logic [23:0] forward_b;
 
   always_ff @(posedge clk) begin
@@ -284,25 +283,39 @@ module hhe_hines (
     end
   end
 
-  assign forward_short = elim_work[14] && elim_forward[14] && elim_neuron[14] == elim_neuron[ELIM_SLOT];
-  assign forward_long  = elim_work[20] && elim_forward[20] && elim_neuron[20] == elim_neuron[ELIM_SLOT];
+  // Both selects are decided a cycle ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_short <= 1'b0;
+      forward_long  <= 1'b0;
+    end else begin
+      forward_short <= elim_work[13] && elim_forward[13] && elim_neuron[13] == elim_neuron[ELIM_SLOT-1];
+      forward_long  <= elim_work[19] && elim_forward[19] && elim_neuron[19] == elim_neuron[ELIM_SLOT-1];
+    end
+  end
 
   always_comb begin
     if (forward_short) begin
-      forward_d = update_d;
       forward_b = update_b;
     end else if (forward_long) begin
-      forward_d = update_d_delay[20];
       forward_b = update_b_delay[20];
     end else begin
-      forward_d = '0;
       forward_b = '0;
     end
   end
 
   // final d and b of the slot
+  // d is in the elimination loop, so both of its differences are formed
+  // before the select, which then waits only for the faster one. b waits for
+  // the factor anyway: its operands are registered, then added, then
+  // saturated.
+  logic [23:0] d_short;
+  logic [23:0] d_long;
   logic [23:0] d_final;
-  logic [23:0] b_final [ELIM_SLOT+1:12];
+  logic [23:0] rhs_read;
+  logic [23:0] b_forward;
+  logic [25:0] b_sum;
+  logic [23:0] b_final [ELIM_SLOT+3:12];
   logic [23:0] a_slot [ELIM_SLOT+1:12];
 
   // back-substitution terms that share the elimination registers and products
@@ -312,14 +325,29 @@ module hhe_hines (
   logic        back_sum_valid;
   logic [23:0] back_a;
   logic [23:0] back_sum;
+  logic [23:0] back_r;
+
+  assign d_short = saturate(26'(signed'(diag_a_rdata[23:0])) - 26'(signed'(update_d)));
+  assign d_long  = saturate(26'(signed'(diag_a_rdata[23:0])) - 26'(signed'(update_d_delay[20])));
 
   always_ff @(posedge clk) begin
-    d_final              <= saturate(26'(signed'(diag_a_rdata[23:0])) - 26'(signed'(forward_d)));
-    b_final[ELIM_SLOT+1] <= saturate(26'(signed'(rhs_a_rdata[23:0])) + 26'(signed'(forward_b)));
+    if (forward_short) begin
+      d_final <= d_short;
+    end else if (forward_long) begin
+      d_final <= d_long;
+    end else begin
+      d_final <= diag_a_rdata[23:0];
+    end
+    rhs_read             <= rhs_a_rdata[23:0];
+    b_forward            <= forward_b;
+    b_sum                <= 26'(signed'(rhs_read)) + 26'(signed'(b_forward));
+    b_final[ELIM_SLOT+3] <= saturate(b_sum);
     a_slot[ELIM_SLOT+1]  <= next_a[elim_neuron[ELIM_SLOT]];
-    for (int age = ELIM_SLOT + 2; age <= 12; age++) begin
+    for (int age = ELIM_SLOT + 4; age <= 12; age++) begin
       b_final[age] <= b_final[age-1];
-      a_slot[age]  <= a_slot[age-1];
+    end
+    for (int age = ELIM_SLOT + 2; age <= 12; age++) begin
+      a_slot[age] <= a_slot[age-1];
     end
     // a back-substitution token takes these two registers when it needs them
     if (back_sum_valid) begin
@@ -348,7 +376,7 @@ module hhe_hines (
   ) u_mul_factor (
     .clk       (clk),
     .a         (a_slot[10]),
-    .b         (back_voltage_valid ? diag_a_rdata[23:0] : reciprocal),
+    .b         (back_voltage_valid ? back_r : reciprocal),
     .alternate (back_voltage_valid),
     .y         (factor)
   );
@@ -387,32 +415,38 @@ module hhe_hines (
   // The 16-cycle round has port A free for the parent at age 8 and port B at
   // age 18, so its d and b wait six cycles and meet the update in the delay
   // line.
-  logic [23:0] parent_d [13:18];
-  logic [23:0] parent_b [13:18];
+  // The sums are formed at age 16 and saturated at age 17, ready for the
+  // write at age 18.
+  logic [23:0] parent_d [13:16];
+  logic [23:0] parent_b [13:16];
+  logic [25:0] parent_d_raw;
+  logic [25:0] parent_b_raw;
   logic [23:0] parent_d_sum;
   logic [23:0] parent_b_sum;
 
   always_ff @(posedge clk) begin
     parent_d[13] <= diag_a_rdata[23:0];
     parent_b[13] <= rhs_a_rdata[23:0];
-    for (int age = 14; age <= 18; age++) begin
+    for (int age = 14; age <= 16; age++) begin
       parent_d[age] <= parent_d[age-1];
       parent_b[age] <= parent_b[age-1];
     end
+    parent_d_raw <= 26'(signed'(parent_d[16])) - 26'(signed'(update_d_delay[16]));
+    parent_b_raw <= 26'(signed'(parent_b[16])) + 26'(signed'(update_b_delay[16]));
+    parent_d_sum <= saturate(parent_d_raw);
+    parent_b_sum <= saturate(parent_b_raw);
   end
 
-  assign parent_d_sum = saturate(26'(signed'(parent_d[18])) - 26'(signed'(update_d_delay[18])));
-  assign parent_b_sum = saturate(26'(signed'(parent_b[18])) + 26'(signed'(update_b_delay[18])));
-
   // back-substitution token pipeline
-  // Topology is read at age 0, a parent's V at age 4, b at age 7 and r at
-  // age 8. The coupling product starts at age 9, the sum s is formed at age
-  // 11 and V leaves the shared factor product at age 14.
+  // Topology is read at age 0, a parent's V at age 4, b at age 6 and r at
+  // age 7, and both are registered here as they arrive. The coupling
+  // product starts at age 9, the sum s is formed at age 11 and V leaves the
+  // shared factor product at age 14.
   logic       back_emit;
   logic       back_valid [1:BACK_AGES-1];
   logic [2:0] back_neuron [1:BACK_AGES-1];
   logic [4:0] back_local [1:14];
-  logic       back_root [5:11];
+  logic       back_root [5:8];
   logic       back_forward [5:8];
   logic [23:0] back_a_pipe [5:8];
 
@@ -434,7 +468,7 @@ module hhe_hines (
       for (int age = 1; age <= 14; age++) begin
         back_local[age] <= '0;
       end
-      for (int age = 5; age <= 11; age++) begin
+      for (int age = 5; age <= 8; age++) begin
         back_root[age] <= 1'b0;
       end
       for (int age = 5; age <= 8; age++) begin
@@ -453,7 +487,7 @@ module hhe_hines (
       end
       back_root[5]    <= back_parent_root;
       back_forward[5] <= back_parent_forward;
-      for (int age = 6; age <= 11; age++) begin
+      for (int age = 6; age <= 8; age++) begin
         back_root[age] <= back_root[age-1];
       end
       for (int age = 6; age <= 8; age++) begin
@@ -464,7 +498,8 @@ module hhe_hines (
 
   // back-substitution datapath
   // The previous compartment's V is taken from the slot eight cycles back,
-  // two cycles after it left the product.
+  // two cycles after it left the product. A root's coupling product is made
+  // zero by its voltage input, so s = b (+) 0 = b needs no select of its own.
   logic [15:0] new_v;
   logic [15:0] previous_v [1:2];
 
@@ -473,9 +508,14 @@ module hhe_hines (
     for (int age = 6; age <= 8; age++) begin
       back_a_pipe[age] <= back_a_pipe[age-1];
     end
-    coupling_v    <= back_forward[8] ? previous_v[2] : vm_a_rdata[15:0];
+    if (back_root[8]) begin
+      coupling_v <= '0;
+    end else begin
+      coupling_v <= back_forward[8] ? previous_v[2] : vm_a_rdata[15:0];
+    end
     previous_v[1] <= new_v;
     previous_v[2] <= previous_v[1];
+    back_r        <= diag_a_rdata[23:0];
   end
 
   assign back_a              = back_a_pipe[8];
@@ -483,8 +523,7 @@ module hhe_hines (
   assign back_coupling_valid = back_valid[9];
   assign back_sum_valid      = back_valid[11];
   assign back_voltage_valid  = back_valid[12];
-  assign back_sum            = back_root[11] ? rhs_a_rdata[23:0]
-                                             : saturate(26'(signed'(rhs_a_rdata[23:0])) + 26'(signed'(update_d)));
+  assign back_sum            = saturate(26'(signed'(rhs_read)) + 26'(signed'(update_d)));
 
   // V = sat(y, 16), which equals the specified P(s, r, 22, 16)
   always_comb begin
@@ -497,15 +536,33 @@ module hhe_hines (
     end
   end
 
+  logic [15:0] vm_b_word;
+
   // spike check and done
+  // The check takes two cycles: the spike compartment's match and old V are
+  // registered with the new V, and the two comparisons follow. A spike thus
+  // comes one cycle after its V write request, and the last one in the cycle
+  // after solve_done, which is still before the step count moves on.
   logic [2:0]  check_neuron;
   logic        check_armed;
   logic [15:0] check_vold;
 
-  assign check_neuron = back_neuron[14];
-  assign check_vold   = spike_vold[check_neuron*16 +: 16];
-  assign check_armed  = back_valid[14] && spike_has[check_neuron] && back_local[14] == spike_local[check_neuron*5 +: 5];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_neuron <= '0;
+      check_armed  <= 1'b0;
+    end else begin
+      check_neuron <= back_neuron[14];
+      check_armed  <= back_valid[14] && spike_has[back_neuron[14]]
+                      && back_local[14] == spike_local[back_neuron[14]*5 +: 5];
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    check_vold <= spike_vold[back_neuron[14]*16 +: 16];
+  end
+
+  // vm_b_word holds the new V of every armed check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spike_valid  <= 1'b0;
@@ -514,7 +571,7 @@ module hhe_hines (
     end else begin
       spike_valid  <= 1'b0;
       spike_neuron <= '0;
-      if (check_armed && signed'(check_vold) < signed'(threshold) && signed'(threshold) <= signed'(new_v)) begin
+      if (check_armed && signed'(check_vold) < signed'(threshold) && signed'(threshold) <= signed'(vm_b_word)) begin
         spike_valid  <= 1'b1;
         spike_neuron <= check_neuron;
       end
@@ -541,8 +598,8 @@ module hhe_hines (
   assign parent_write       = elim_work[18] && elim_update[18];
   assign back_topology_read = back_emit;
   assign back_v_read        = back_valid[4] && !back_parent_root && !back_parent_forward;
-  assign back_b_read        = back_valid[7];
-  assign back_r_read        = back_valid[8];
+  assign back_b_read        = back_valid[6];
+  assign back_r_read        = back_valid[7];
   assign back_v_write       = back_valid[14];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -564,10 +621,10 @@ module hhe_hines (
         rhs_a_addr  <= {elim_neuron[8], elim_parent[8]};
       end else begin
         if (back_r_read) begin
-          diag_a_addr <= {back_neuron[8], back_local[8]};
+          diag_a_addr <= {back_neuron[7], back_local[7]};
         end
         if (back_b_read) begin
-          rhs_a_addr <= {back_neuron[7], back_local[7]};
+          rhs_a_addr <= {back_neuron[6], back_local[6]};
         end
       end
     end
@@ -642,8 +699,6 @@ module hhe_hines (
   assign topo_wdata = '0;
   assign topo_bm    = '0;
 
-  logic [15:0] vm_b_word;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vm_a_en   <= 1'b0;
@@ -670,33 +725,52 @@ module hhe_hines (
   assign vm_a_bm    = '0;
 
   // checks
+  // They are off while the reset is unknown or asserted. reset_seen keeps its
+  // unknown power-up value in the four-state simulator until the first reset,
+  // so checks_on only turns on at the first edge after a real reset. Neither
+  // register has a load in the logic, so synthesis leaves no cell for them.
+  logic reset_seen;
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on  <= 1'b0;
+    end else begin
+      reset_seen <= reset_seen;
+      checks_on  <= reset_seen;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (elim_work[ELIM_SLOT]) begin
-      for (int age = ELIM_SLOT + 1; age < ELIM_SLOT + ELIM_LOOP; age++) begin
-        assert (!(elim_work[age] && elim_neuron[age] == elim_neuron[ELIM_SLOT]))
-          else $error("neuron %0d: elimination slots %0d cycles apart, loop needs %0d", elim_neuron[ELIM_SLOT], age - ELIM_SLOT, ELIM_LOOP);
+    if (checks_on === 1'b1) begin
+      if (elim_work[ELIM_SLOT]) begin
+        for (int age = ELIM_SLOT + 1; age < ELIM_SLOT + ELIM_LOOP; age++) begin
+          assert (!(elim_work[age] && elim_neuron[age] == elim_neuron[ELIM_SLOT]))
+            else $error("neuron %0d: elimination slots %0d cycles apart, loop needs %0d", elim_neuron[ELIM_SLOT], age - ELIM_SLOT, ELIM_LOOP);
+        end
       end
-    end
-    if (back_valid[8]) begin
-      for (int age = 9; age < 8 + BACK_LOOP; age++) begin
-        assert (!(back_valid[age] && back_neuron[age] == back_neuron[8]))
-          else $error("neuron %0d: back-substitution slots %0d cycles apart, loop needs %0d", back_neuron[8], age - 8, BACK_LOOP);
+      if (back_valid[8]) begin
+        for (int age = 9; age < 8 + BACK_LOOP; age++) begin
+          assert (!(back_valid[age] && back_neuron[age] == back_neuron[8]))
+            else $error("neuron %0d: back-substitution slots %0d cycles apart, loop needs %0d", back_neuron[8], age - 8, BACK_LOOP);
+        end
       end
+      assert (!(own_read && parent_read))
+        else $error("two elimination reads on the solve memories' port A");
+      assert (!((own_read || parent_read) && (back_r_read || back_b_read)))
+        else $error("elimination and back-substitution reads on port A");
+      assert (!(own_write && parent_write))
+        else $error("two elimination writes on the solve memories' port B");
+      assert (!(emit_fetch && back_topology_read))
+        else $error("two topology reads");
+      assert (!(back_coupling_valid && elim_work[12] && (elim_forward[12] || elim_update[12])))
+        else $error("coupling product taken from a parent update in flight");
+      assert (!(back_voltage_valid && elim_work[10] && (elim_forward[10] || elim_update[10])))
+        else $error("voltage product taken from an elimination factor in flight");
+      assert (!(solve_start && (phase != PHASE_IDLE || back_valid[BACK_AGES-1])))
+        else $error("solve_start while the solve runs");
     end
-    assert (!(own_read && parent_read))
-      else $error("two elimination reads on the solve memories' port A");
-    assert (!((own_read || parent_read) && (back_r_read || back_b_read)))
-      else $error("elimination and back-substitution reads on port A");
-    assert (!(own_write && parent_write))
-      else $error("two elimination writes on the solve memories' port B");
-    assert (!(emit_fetch && back_topology_read))
-      else $error("two topology reads");
-    assert (!(back_coupling_valid && elim_work[12] && (elim_forward[12] || elim_update[12])))
-      else $error("coupling product taken from a parent update in flight");
-    assert (!(back_voltage_valid && elim_work[10] && (elim_forward[10] || elim_update[10])))
-      else $error("voltage product taken from an elimination factor in flight");
-    assert (!(solve_start && (phase != PHASE_IDLE || back_valid[BACK_AGES-1])))
-      else $error("solve_start while the solve runs");
   end
 
 endmodule

@@ -50,6 +50,10 @@ module hhe_reset (
   );
 
   // macro clocks stop, then the clears
+  // core_clear is the root of the core's clear tree, some thousands of pins
+  // across the die, which the layout buffers. It stays a single register,
+  // because copies that hold one value from reset on would be joined again
+  // by synthesis unless every one were kept by name.
   always_ff @(posedge clk_core) begin
     mem_hold   <= (core_port_close && core_request) || core_clear;
     core_clear <= mem_hold && core_request;

@@ -17,6 +17,7 @@ module hhe_ring (
   input  logic        spike_valid,
   input  logic [2:0]  spike_neuron,
   output logic        strobe_mid,
+  output logic        strobe_in,
   output logic        syn_valid,
   output logic [3:0]  syn_site,
   output logic [15:0] syn_weight,
@@ -44,6 +45,8 @@ module hhe_ring (
   always_ff @(posedge clk) begin
     input_data <= in_data;
   end
+
+  assign strobe_in = input_step;
 
   // middle stage
   logic [39:0] middle_data;
