@@ -63,6 +63,10 @@ build/hhe/constraints/%_views.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 
+# reference model tests
+model:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+
 # sign-off
 SIGNOFF ?= signoff
 
@@ -95,7 +99,7 @@ signoff:
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once
 # the bench passes, since every mutant reruns the whole bench.
-CI_STEPS = front mutants place equiv early-hhe early-pair placement-check
+CI_STEPS = model front mutants place equiv early-hhe early-pair placement-check
 
 bench_passes = python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/hhe.ci/report.json"))["checks"]["bench"]["status"] != "pass")' 2> /dev/null
 
@@ -117,5 +121,5 @@ ci:
 	@cat build/ci/steps.txt
 	@! grep -q ' failed' build/ci/steps.txt
 
-.PHONY: help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants early early-hhe early-pair \
+.PHONY: model help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants early early-hhe early-pair \
         placement-check signoff ci

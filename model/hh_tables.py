@@ -1,9 +1,8 @@
 """Realistic memory and configuration content for the hhe engine.
 
-Rate functions: the classic Hodgkin-Huxley alpha/beta functions (V in mV,
-rest near -65 mV, rates in 1/ms) as given in "Real-Time Brain Simulation on
-Resource-Constrained FPGAs Using Neural Network-Based LUT Compression",
-section 2.1.1. Units and word layouts are those of doc/spec.rst.
+The rate functions are the classic Hodgkin-Huxley ones (V in mV, rates in
+1/ms) of "Real-Time Brain Simulation on Resource-Constrained FPGAs Using
+Neural Network-Based LUT Compression", section 2.1.1.
 """
 
 import math
@@ -17,9 +16,7 @@ G_LSB = 40.0 / 4096.0           # mS/cm2
 V_LSB = 1.0 / 256.0             # mV
 
 
-# ---------------------------------------------------------------------------
 # Rate functions
-# ---------------------------------------------------------------------------
 
 def _vtrap(x, y):
     """x / (1 - exp(-x / y)), with the removable singularity at x = 0."""
@@ -66,9 +63,7 @@ def rate_table_words(gate, dt_ms=DT_MS):
     return words
 
 
-# ---------------------------------------------------------------------------
 # Class coefficients
-# ---------------------------------------------------------------------------
 
 CLASS_SOMA, CLASS_DENDRITE, CLASS_PASSIVE, CLASS_AXON = 0, 1, 2, 3
 CLASS_NAMES = {"soma": CLASS_SOMA, "dendrite": CLASS_DENDRITE,
@@ -104,9 +99,7 @@ def target_register_writes(targets):
     return [(REG_TARGET + 4 * k, t & 0xFF) for k, t in enumerate(targets)]
 
 
-# ---------------------------------------------------------------------------
 # Topology
-# ---------------------------------------------------------------------------
 
 def topology_words(parents, a, spike_at=0, classes=None):
     """32 topology words from a parent list (None or -1 for a root), the
@@ -178,9 +171,7 @@ def y_topology(a=4000, trunk=10, spike_at=0, classes=None):
     return topology_words(y_parents(trunk), a, spike_at, classes)
 
 
-# ---------------------------------------------------------------------------
 # Initial state
-# ---------------------------------------------------------------------------
 
 def resting_words(v_mv=-65.0):
     """(state_vm word, state_hn word) at v mV with every gate at its steady

@@ -1,32 +1,12 @@
-"""Bit-exact reference model of the kaposvar-hhe engine.
+"""Bit-exact reference model of the hhe engine, at transaction level."""
 
-The model follows ``doc/spec.rst`` (arithmetic, memories, step, ring, sites,
-configuration) and ``doc/interface.rst`` (register map, memory windows, bus
-responses) at transaction level: a step runs atomically inside ``strobe()``,
-and bus accesses are applied between steps (the RTL serves memory accesses
-that arrive during a step after its last V write, which is the same order).
-
-Not modelled: cycle timing, STEP_CYCLES (reads return 0, see
-``UNMODELLED_READ_ADDRS``), the busy bit (always 0 between transactions),
-SLVERR (only a core reset during an accepted transaction gives it; the bench
-knows when it does that), the ring's latency and idle slots. The spike
-queue's drop bit is set only through ``queue_overflow()``.
-
-All values are Python ints. Memory words are stored unsigned (0 .. 2^64-1 or
-0 .. 2^32-1), exactly as the bus reads them.
-"""
-
-# ---------------------------------------------------------------------------
 # Bus responses
-# ---------------------------------------------------------------------------
 
 OKAY = 0
 SLVERR = 2
 DECERR = 3
 
-# ---------------------------------------------------------------------------
-# Arithmetic helpers (spec "Arithmetic")
-# ---------------------------------------------------------------------------
+# Arithmetic helpers
 
 
 def rnd(x, k):
@@ -73,9 +53,7 @@ def sext(x, w):
     return x - (1 << w) if x >> (w - 1) else x
 
 
-# ---------------------------------------------------------------------------
-# Reciprocal (spec "Reciprocal")
-# ---------------------------------------------------------------------------
+# Reciprocal
 
 SEED = [((1 << 26) + (2 * i + 513)) // (2 * (2 * i + 513)) for i in range(256)]
 
@@ -98,9 +76,7 @@ def recip(d):
     return rnd(y, e - 14)
 
 
-# ---------------------------------------------------------------------------
 # Gate update, conductance and matrix terms
-# ---------------------------------------------------------------------------
 
 
 def rate_addr(v):
@@ -223,9 +199,7 @@ def stim_update(s, acc):
     return STIM_MAX if x > STIM_MAX else -STIM_MAX if x < -STIM_MAX else x
 
 
-# ---------------------------------------------------------------------------
 # Memory word fields
-# ---------------------------------------------------------------------------
 
 
 def topo_fields(word):
@@ -252,9 +226,7 @@ def word32(x):
     return x & 0xFFFFFFFF
 
 
-# ---------------------------------------------------------------------------
-# Ring packets (spec "Ring")
-# ---------------------------------------------------------------------------
+# Ring packets
 
 KIND_SPIKE = 1
 KIND_SYNAPTIC = 2
@@ -282,9 +254,7 @@ def decode_packet(p):
     return {"kind": kind, "raw": p & ((1 << 40) - 1)}
 
 
-# ---------------------------------------------------------------------------
-# Register map (interface "Registers", "Memory windows")
-# ---------------------------------------------------------------------------
+# Register map
 
 REG_CTRL = 0x0000
 REG_STATUS = 0x0004
@@ -356,9 +326,7 @@ def decode_addr(addr):
     return None, None
 
 
-# ---------------------------------------------------------------------------
 # The engine
-# ---------------------------------------------------------------------------
 
 N_COMP = 256
 N_NEURON = 8

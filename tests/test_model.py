@@ -1,6 +1,4 @@
-"""Tests of the bit-exact reference model (model/hhe_model.py) and of the
-content builders (model/hh_tables.py). Run: python3 -m pytest -q tests/test_model.py
-"""
+"""Reference model and content builders"""
 
 import math
 import os
@@ -20,9 +18,7 @@ from model import hh_tables as T  # noqa: E402
 CLASSES = [T.class_coefficients(k) for k in range(4)]
 
 
-# ---------------------------------------------------------------------------
 # arithmetic
-# ---------------------------------------------------------------------------
 
 def test_rnd_ties_away_from_zero():
     assert rnd(3, 1) == 2 and rnd(-3, 1) == -2
@@ -115,9 +111,7 @@ def test_engine_fast_and_reference_paths_agree():
         assert outs[0] == outs[1]
 
 
-# ---------------------------------------------------------------------------
 # stimulus decay (DR-9)
-# ---------------------------------------------------------------------------
 
 def test_dr9_single_event_decay():
     for w in (1000, -1000):
@@ -170,9 +164,7 @@ def test_stim_clamp_and_bank_saturation():
     assert e.stim[1] == -32767 * 256
 
 
-# ---------------------------------------------------------------------------
 # neuron behaviour
-# ---------------------------------------------------------------------------
 
 def _count_spikes(packets_by_step, neuron):
     return [s for s, p in packets_by_step if decode_packet(p)["neuron"] == neuron]
@@ -259,9 +251,7 @@ def test_passive_chain_relaxes_smoothly():
     assert 0.2 * sum(d0) < sum(d) < 0.45 * sum(d0)
 
 
-# ---------------------------------------------------------------------------
 # strobes, registers, bus
-# ---------------------------------------------------------------------------
 
 def test_overrun_and_run_enable():
     e = Engine()
@@ -385,9 +375,7 @@ def test_step_count_wraps_and_core_reset():
     assert e.topology[0] == topo_word(0, 0, 0, 1, 0, 1)
 
 
-# ---------------------------------------------------------------------------
 # tables
-# ---------------------------------------------------------------------------
 
 def test_rate_tables():
     for g in "mhn":
