@@ -29,7 +29,17 @@
   "more_resets": [
     {"port": "rst_fabric_n", "active": "low", "sync": true}
   ],
-  "bench": null,
+  "bench": {
+    "top": "hhe_pair_tb",
+    "files": ["tb/hhe_pair_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "plusargs": [
+      "+test=pair_steps",
+      "+test=pair_resets +fabric_phase=1"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/hhe_model.py",
   "macros": ["hhe", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],

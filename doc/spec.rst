@@ -248,7 +248,7 @@ The step is done in the cycle in which the last V write is requested (the
 wrapper takes it at the end of that cycle). The step's length counts the
 cycles from the strobe at the pin to that cycle, both included, and is at most
 1,100 cycles for any topology with three gate pipelines, and at most 1,250
-with two. With a length of L, a strobe at the pin L-2 cycles after the step's
+with two. With a length of L, a strobe at the pin L-3 cycles after the step's
 own strobe reaches the middle stage in the done cycle and sets overrun, and one
 a cycle later starts the next step.
 

@@ -192,8 +192,11 @@ module hhe_config (
       staging <= 64'd0;
     end else if (take && memory_wide && bus_write) begin
       for (int b = 0; b < 4; b++) begin
-        if (bus_wstrb[b]) begin
-          staging[32*bus_addr[2] + 8*b +: 8] <= bus_wdata[8*b +: 8];
+        if (bus_wstrb[b] && !bus_addr[2]) begin
+          staging[8*b +: 8] <= bus_wdata[8*b +: 8];
+        end
+        if (bus_wstrb[b] && bus_addr[2]) begin
+          staging[32 + 8*b +: 8] <= bus_wdata[8*b +: 8];
         end
       end
     end
@@ -332,14 +335,20 @@ module hhe_config (
 
   // Working copies load the written copies as they were before this edge, so
   // a write taken in the cycle of step_start waits for the next accepted strobe.
+  // The ring compares a packet that travels with the strobe against the id
+  // that the strobe loads, so the new id is passed through in that cycle.
+  logic [3:0] instance_working;
+
+  assign instance_id = step_start ? instance_written : instance_working;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      instance_id <= 4'd0;
+      instance_working <= 4'd0;
       threshold   <= THRESHOLD_INIT;
       class_coef  <= '0;
       site_target <= '0;
     end else if (step_start) begin
-      instance_id <= instance_written;
+      instance_working <= instance_written;
       threshold   <= threshold_written;
       class_coef  <= class_written;
       site_target <= target_written;

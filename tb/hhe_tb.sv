@@ -43,7 +43,7 @@ module hhe_tb;
   localparam int DATA_DEPTH = 65536;
   localparam int TABLE_DEPTH = 1536;
   localparam int AXI_TIMEOUT = 1500;
-  localparam int STEP_LIMIT  = 1100;
+  localparam int STEP_LIMIT  = 1250;
   localparam int DEFAULT_REPORTS = 200;
   localparam realtime DRIVE_NS = 1.0;
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the command and data files of the hhe testbench from the reference model."""
+"""Writes the command and data files of the hhe and hhe_pair testbenches from the reference model."""
 
 import argparse
 import copy
@@ -85,7 +85,8 @@ STATE_MEMORIES = ("state_vm", "state_hn", "solve_diag", "solve_rhs")
 # The port opens within 8 fabric cycles of the core leaving reset; the release
 # takes two more to reach the core, and the registered ready one more.
 REOPEN_LIMIT = 12
-STEP_LIMIT = 1100
+# two gate pipelines
+STEP_LIMIT = 1250
 
 
 def xorshift_words(seed, count):
@@ -275,11 +276,14 @@ class Case:
             self.stepping = False
 
     def wait_rel(self, offset):
-        """Wait for a step cycle relative to the measured step length. Past the end,
-        the step's length is read before the next step replaces it."""
+        """Wait for a step cycle relative to the measured step length L. A strobe at the
+        pin in step cycle L-1 or later reaches the middle stage after the done cycle, so
+        the step counts as ended there. Past the end, the step's length is read before
+        the next step replaces it."""
         self.emit(OP_WAIT_REL, a=offset & 0xFFFFFF)
-        if offset >= 0:
+        if offset >= -1:
             self.stepping = False
+        if offset >= 0:
             self.step_read()
 
     def wait_done(self):
@@ -636,13 +640,13 @@ def case_stars():
                    for _ in range(10)]
         case.step(packets_at=packets, check="voltage" if s % 6 else "state")
 
-    # a strobe in the step's last cycle is an overrun, the one after it starts a step
+    # A strobe in the middle stage in the done cycle is an overrun, and the one a cycle
+    # behind it starts the next step.
     case.section(4, "strobes at the measured length")
     case.strobe()
-    case.wait_rel(-1)
-    case.stepping = True
+    case.wait_rel(-2)
     case.strobe()
-    case.stepping = False
+    case.wait_rel(-1)
     case.strobe()
     case.wait_done()
     case.read(REG_STATUS)
@@ -1294,19 +1298,19 @@ def case_strobes():
     case.read_voltages()
 
     case.section(7, "strobes at the measured step length")
-    # a strobe in the last cycle (middle stage one cycle later) is accepted
+    # At the pin in step cycle L-1 the strobe is in the middle stage one cycle after
+    # the done cycle and starts the next step.
     some_packets()
     case.strobe()
-    case.wait_rel(0)
+    case.wait_rel(-1)
     case.strobe()
     case.wait_done()
     case.read(REG_STATUS)
     case.read(REG_STEP_COUNT)
     case.read_voltages()
-    # one cycle earlier it meets the running step
+    # one cycle earlier it is in the middle stage in the done cycle
     case.strobe()
-    case.wait_rel(-1)
-    case.stepping = True
+    case.wait_rel(-2)
     case.strobe()
     case.wait_done()
     case.read(REG_STATUS)
@@ -1324,6 +1328,31 @@ def case_strobes():
         case.read(REG_STIM + 4 * k)
     case.step()
     for k in (5, 6, 7):
+        case.read(REG_STIM + 4 * k)
+
+    # A packet in the middle stage together with an accepted strobe is compared with the
+    # id that the strobe loads, not the one before it. The ring monitor sees which
+    # packets are consumed, and the stimulus reads show the bank each one went to.
+    case.section(9, "a packet in the cycle of a strobe that changes the instance id")
+    case.write(REG_INSTANCE, 11)
+    case.sync()
+    case.packet(packet_synaptic(11, 8, 700))
+    case.packet(packet_synaptic(3, 9, 600))
+    case.packet(packet_synaptic(11, 10, 500), step=True)
+    case.packet(packet_synaptic(3, 11, 400))
+    case.packet(packet_synaptic(11, 12, 300))
+    case.wait_done()
+    case.write(REG_INSTANCE, 3)
+    case.sync()
+    case.packet(packet_synaptic(11, 13, 800), step=True)
+    case.packet(packet_synaptic(3, 14, 900))
+    case.wait_done()
+    case.write(REG_INSTANCE, 11)
+    case.sync()
+    case.packet(packet_synaptic(3, 15, 650), step=True)
+    case.wait_done()
+    case.step()
+    for k in range(8, 16):
         case.read(REG_STIM + 4 * k)
     case.read_state()
     case.finish()
@@ -1502,6 +1531,277 @@ def case_ring():
     return case
 
 
+# The pair testbench reads the same encodings, with a port select for the bus commands
+# and its own RING and SPIKE fields:
+#   PORT       a0 the bus of the following commands (0 u_hhe0, 1 u_hhe1)
+#   RING       a0 valid, a1 strobe, a2 consumed by u_hhe0, a3 by u_hhe1, a4 starts a
+#              step, a8 dropped in reset, a23:12 step cycle to wait for
+#   SPIKE      a0 the instance that sends it
+#   WAIT_DONE  a0 the instance to wait for
+OP_PORT = 0x1A
+
+
+class PairCase(Case):
+    """A run of the pair: two models, one per instance, behind one ring."""
+
+    def __init__(self, name, seed, watchdog_cycles):
+        self.models = [Engine(), Engine()]
+        self.port = 0
+        super().__init__(name, seed, watchdog_cycles)
+        self.models[0] = self.model
+
+    @property
+    def model(self):
+        return self.models[self.port]
+
+    @model.setter
+    def model(self, value):
+        self.models[self.port] = value
+
+    # each bus has its own queue
+    @property
+    def queued(self):
+        return self.queued_ports[self.port]
+
+    @queued.setter
+    def queued(self, value):
+        if not hasattr(self, "queued_ports"):
+            self.queued_ports = [False, False]
+        self.queued_ports[self.port] = value
+
+    def emit(self, op, a=0, b=0, c=0, note=None):
+        super().emit(op, a, b, c, note)
+        if op == OP_SYNC:
+            self.queued_ports = [False, False]
+
+    def select(self, port):
+        if port != self.port:
+            self.port = port
+            self.emit(OP_PORT, a=port)
+
+    def both(self, action):
+        for port in (0, 1):
+            self.select(port)
+            action()
+
+    def expect_spikes(self, packets, port=0):
+        for p in packets:
+            self.spike_count += 1
+            self.emit(OP_SPIKE, a=port, b=p >> 32, c=p & 0xFFFFFFFF)
+
+    def model_strobe(self):
+        """The strobe meets u_hhe0 first and u_hhe1 three cycles later, each at its own
+        middle stage."""
+        outcomes = []
+        for port, model in enumerate(self.models):
+            if self.stepping:
+                model.strobe(busy=True)
+                outcomes.append(STROBE_BUSY)
+            elif not model.run:
+                model.strobe()
+                outcomes.append(STROBE_OFF)
+            else:
+                self.expect_spikes(model.strobe(), port)
+                outcomes.append(STROBE_STEP)
+        if STROBE_STEP in outcomes:
+            self.stepping = True
+            self.step_total += 1
+        return outcomes
+
+    def strobe(self, width=1):
+        assert width == 1
+        self.settle()
+        outcomes = self.model_strobe()
+        self.emit(OP_STROBE, a=1, b=int(STROBE_STEP in outcomes))
+        return outcomes
+
+    def packet(self, p, valid=True, step=False, at=0):
+        starts = False
+        if step:
+            self.settle()
+            starts = STROBE_STEP in self.model_strobe()
+        consumed = [False, False]
+        if valid:
+            consumed[0] = self.models[0].ring_packet(p)
+            consumed[1] = not consumed[0] and self.models[1].ring_packet(p)
+        a = int(valid) | (int(step) << 1) | (int(consumed[0]) << 2) | (int(consumed[1]) << 3)
+        a |= (int(starts) << 4) | (at << 12)
+        self.emit(OP_RING, a=a, b=(p >> 32) & 0xFF, c=p & 0xFFFFFFFF)
+        if at > STEP_LIMIT:
+            self.stepping = False
+        return consumed
+
+    def raw_packet(self, p, step=False):
+        self.emit(OP_RING, a=1 | (int(step) << 1) | (1 << 8), b=(p >> 32) & 0xFF, c=p & 0xFFFFFFFF)
+
+    def wait_done(self):
+        self.emit(OP_WAIT_DONE, a=0)
+        self.emit(OP_WAIT_DONE, a=1)
+        self.stepping = False
+
+    def core_reset(self):
+        for model in self.models:
+            model.core_reset()
+        self.stepping = False
+
+
+def pair_setup(case, layouts, voltages, instances, thresholds):
+    case.power_up()
+    case.section(2, "tables, topology, state, configuration of both")
+    targets = [32 * n + 3 for n in range(8)] + [32 * n for n in range(8)]
+    for port in (0, 1):
+        case.select(port)
+        case.load_tables()
+        case.load_topology(layouts[port])
+        case.load_state(*shifted_state(voltages[port]))
+        case.configure(soma_classes(), targets, thresholds[port], instances[port])
+        case.run_enable(True)
+    case.sync()
+
+
+def pair_traffic(case, rng, ids, count):
+    """Packets for either instance, for neither, and spikes of other engines."""
+    entries = []
+    for _ in range(count):
+        cycle = rng.randint(12, 1100)
+        r = rng.random()
+        if r < 0.7:
+            p = packet_synaptic(rng.choice(ids), rng.randrange(N_SITE), rng.randint(100, 900))
+        elif r < 0.85:
+            p = packet_synaptic(rng.choice([d for d in range(16) if d not in ids]), rng.randrange(16),
+                                rng.randrange(1 << 16))
+        else:
+            p = packet_spike(rng.randrange(16), rng.randrange(8), rng.randrange(1 << 16))
+        entries.append((cycle, p))
+    return entries
+
+
+def pair_check(case, full=False):
+    for port in (0, 1):
+        case.select(port)
+        if full:
+            case.read_state()
+        else:
+            case.read_voltages()
+        case.read(REG_STEP_COUNT)
+        case.read(REG_STATUS)
+
+
+def case_pair_steps():
+    case = PairCase("pair_steps", 201, 400_000)
+    rng = case.rng
+    ids = (6, 9)
+    layouts = [[tables.chain_topology(a=3000, spike_at=4) for _ in range(N_NEURON)],
+               [tables.random_topology(80 + n, spike_at=0) for n in range(N_NEURON)]]
+    pair_setup(case, layouts, ([-80] * 8, [-65, -60, -55, -52, -65, -60, -55, -52]), ids, (0x7FFF, -2560))
+
+    # Both ids are 0 until the first strobe loads them, so a packet for 0 goes to u_hhe0.
+    case.section(3, "ids loaded by the first strobe")
+    case.packet(packet_synaptic(0, 2, 400))
+    case.packet(packet_synaptic(ids[1], 2, 400))
+    case.step()
+    pair_check(case)
+
+    # Every neuron of u_hhe0 is the same, so a threshold at the new V of its spike
+    # compartment makes all eight spike, and their packets pass through u_hhe1.
+    case.section(4, "steps with traffic for both, spikes of u_hhe0 through u_hhe1")
+    for s in range(3):
+        case.select(0)
+        case.write(REG_THRESHOLD, spike_threshold(case, 4) & 0xFFFF)
+        case.select(1)
+        case.write(REG_THRESHOLD, spike_threshold(case, 0) & 0xFFFF)
+        case.sync()
+        case.step(packets_at=pair_traffic(case, rng, ids, 12))
+        pair_check(case)
+    for port in (0, 1):
+        case.select(port)
+        case.write(REG_THRESHOLD, 0x7FFF)
+        for k in range(N_SITE):
+            case.read(REG_STIM + 4 * k)
+
+    case.section(5, "a packet in the strobe's cycle, for either instance")
+    case.packet(packet_synaptic(ids[0], 7, 600), step=True)
+    case.packet(packet_synaptic(ids[1], 7, 700))
+    case.wait_done()
+    case.packet(packet_synaptic(ids[1], 8, 800), step=True)
+    case.wait_done()
+    case.step()
+    pair_check(case, full=True)
+    case.finish()
+    return case
+
+
+def case_pair_resets():
+    case = PairCase("pair_resets", 202, 400_000)
+    rng = case.rng
+    ids = (12, 3)
+    layouts = [[tables.y_topology(trunk=4 + n, spike_at=0) for n in range(N_NEURON)],
+               [tables.star_topology(a=1500 + 200 * n, spike_at=0) for n in range(N_NEURON)]]
+    voltages = ([-64, -61, -60, -59, -64, -62, -60, -58], [-65, -62, -60, -58, -65, -62, -60, -58])
+    pair_setup(case, layouts, voltages, ids, (-2000, -2000))
+    case.step(packets_at=pair_traffic(case, rng, ids, 10))
+    pair_check(case)
+
+    # A memory read waits in the core until the step is done, so the fabric reset at
+    # step cycle 500 finds one in flight on each bus.
+    case.section(3, "fabric reset with a read waiting on each bus")
+    case.strobe()
+    case.wait_step(300)
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_VM + 4 * (40 + port), drop=True)
+    case.wait_step(500)
+    case.pin(PIN_FABRIC, 0, fabric=True, inflight=True)
+    case.wait(4)
+    case.both(lambda: case.read(REG_INSTANCE))
+    case.pin(PIN_FABRIC, 1, fabric=True)
+    case.sync()
+    case.wait_done()
+    pair_check(case)
+
+    # The queues and the ring clear, the memories stay.
+    case.section(4, "core reset of both")
+    case.sync()
+    case.mode(MODE_IGNORE)
+    case.pin(PIN_CORE, 0)
+    case.core_reset()
+    case.wait(16)
+    case.mode(MODE_QUIET)
+    for _ in range(8):
+        case.raw_packet(packet_synaptic(ids[0], 3, 100))
+        case.raw_packet(packet_synaptic(ids[1], 3, 100), step=True)
+        case.raw_packet(packet_spike(5, 1, 7))
+    case.wait(4)
+    case.pin(PIN_CORE, 1)
+    case.wait(30)
+    case.mode(MODE_STRICT)
+    for port in (0, 1):
+        case.select(port)
+        for addr in (REG_CTRL, REG_STATUS, REG_STEP_COUNT, REG_INSTANCE, REG_THRESHOLD, REG_TARGET + 4 * 5):
+            case.read(addr)
+        case.read_voltages()
+    case.packet(packet_synaptic(0, 4, 300))
+    case.packet(packet_synaptic(ids[1], 4, 300))
+
+    case.section(5, "both configured again with the ids swapped")
+    for port in (0, 1):
+        case.select(port)
+        case.configure(soma_classes(), [32 * n + 1 for n in range(8)] * 2, -2000, ids[1 - port])
+        case.run_enable(True)
+    case.sync()
+    case.step()
+    case.step(packets_at=pair_traffic(case, rng, ids, 10))
+    pair_check(case, full=True)
+    case.finish()
+    return case
+
+
+PAIR_CASES = {
+    "pair_steps": case_pair_steps,
+    "pair_resets": case_pair_resets,
+}
+
+
 CASES = {
     "workload": case_workload,
     "chains": case_chains,
@@ -1516,8 +1816,9 @@ CASES = {
     "ring": case_ring,
 }
 
-PLUSARGS = {name: f"+test={name}" for name in CASES}
+PLUSARGS = {name: f"+test={name}" for name in list(CASES) + list(PAIR_CASES)}
 PLUSARGS["phase"] = "+test=phase +fabric_phase=1"
+PLUSARGS["pair_resets"] = "+test=pair_resets +fabric_phase=1"
 
 
 # replay check
@@ -1687,7 +1988,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="replay the written files on the model")
     parser.add_argument("--plusargs", action="store_true", help="print one plusargs line per case")
     args = parser.parse_args()
-    names = args.names or list(CASES)
+    names = args.names or list(CASES) + list(PAIR_CASES)
 
     if args.plusargs:
         for name in names:
@@ -1696,7 +1997,7 @@ def main():
 
     if args.check:
         failed = 0
-        for name in names:
+        for name in [n for n in names if n in CASES]:
             problems, executed = replay(name)
             for line in problems[:20]:
                 print(line)
@@ -1707,7 +2008,7 @@ def main():
     write_shared()
     total = (CASES_DIR / "tables.dat").stat().st_size
     for name in names:
-        case = CASES[name]()
+        case = (CASES.get(name) or PAIR_CASES[name])()
         case.write_files()
         commands, words = case.size()
         size = sum((CASES_DIR / f"{name}.{ext}").stat().st_size for ext in ("cmd", "dat"))
