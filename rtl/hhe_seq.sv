@@ -390,7 +390,9 @@ module hhe_seq #(
 
   // spike compartments
   // A later flagged compartment of a neuron overwrites an earlier one, which
-  // leaves the highest local index.
+  // leaves the highest local index. The neuron is chosen by a compare and not
+  // by a variable part-select, because Yosys writes such a part-select out as
+  // a select at a negative offset, and Verilator gets that select wrong.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spike_has   <= '0;
@@ -399,9 +401,13 @@ module hhe_seq #(
     end else if (step_start) begin
       spike_has <= '0;
     end else if (writeback_valid && topo_spike) begin
-      spike_has[writeback_index[7:5]]            <= 1'b1;
-      spike_local[5*writeback_index[7:5] +: 5]   <= writeback_index[4:0];
-      spike_vold[16*writeback_index[7:5] +: 16]  <= cond_voltage;
+      for (int n = 0; n < 8; n++) begin
+        if (writeback_index[7:5] == 3'(n)) begin
+          spike_has[n]           <= 1'b1;
+          spike_local[5*n +: 5]  <= writeback_index[4:0];
+          spike_vold[16*n +: 16] <= cond_voltage;
+        end
+      end
     end
   end
 
