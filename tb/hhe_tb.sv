@@ -321,6 +321,8 @@ module hhe_tb;
     bit          step_read;
     int          w_delay;
     int          aw_delay;
+    int          lead;
+    bit          read_first;
     int          line;
   } txn_t;
 
@@ -560,25 +562,29 @@ module hhe_tb;
     end
   endtask
 
-  // A write and a read presented in the same cycle: the write must be taken first.
+  // A write and a read presented together or t.lead fabric cycles apart. The one
+  // presented first is taken first (the write when they arrive together), and the
+  // other only after the first one's response.
   task automatic run_pair(input txn_t t);
     bit write_taken;
     bit read_taken;
     bit b_done;
     bit r_done;
     bit stop;
+    bit read_goes_first;
     longint write_edge;
     longint read_edge;
     longint b_edge;
     longint r_edge;
     int waited;
+    read_goes_first = t.read_first && t.lead > 0;
     s_axi_awaddr = t.addr;
     s_axi_wdata = t.data;
     s_axi_wstrb = t.strb;
     s_axi_araddr = t.read_addr;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
-    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = !read_goes_first;
+    s_axi_wvalid = !read_goes_first;
+    s_axi_arvalid = read_goes_first || t.lead == 0;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     write_taken = 1'b0;
@@ -592,12 +598,12 @@ module hhe_tb;
       if (stop) begin
         return;
       end
-      if (!write_taken && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+      if (!write_taken && s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
         write_taken = 1'b1;
         write_edge = fabric_edges;
         write_outstanding = 1'b1;
       end
-      if (!read_taken && s_axi_arready === 1'b1) begin
+      if (!read_taken && s_axi_arvalid && s_axi_arready === 1'b1) begin
         read_taken = 1'b1;
         read_edge = fabric_edges;
         read_outstanding = 1'b1;
@@ -628,9 +634,14 @@ module hhe_tb;
       if (write_taken) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
+      end else if (waited >= t.lead) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
       end
       if (read_taken) begin
         s_axi_arvalid = 1'b0;
+      end else if (waited >= t.lead) begin
+        s_axi_arvalid = 1'b1;
       end
       if (b_done) begin
         s_axi_bready = 1'b0;
@@ -639,13 +650,16 @@ module hhe_tb;
         s_axi_rready = 1'b0;
       end
     end
-    if (read_edge <= write_edge) begin
-      mismatch($sformatf("%s: read taken at fabric edge %0d, write at %0d; the write must go first",
-                         describe(t), read_edge, write_edge));
-    end
-    if (r_edge <= b_edge) begin
-      mismatch($sformatf("%s: read answered at fabric edge %0d before the write at %0d",
-                         describe(t), r_edge, b_edge));
+    if (read_goes_first) begin
+      if (write_edge <= r_edge) begin
+        mismatch($sformatf("%s: write taken at fabric edge %0d, before the read presented %0d cycles earlier was answered at %0d",
+                           describe(t), write_edge, t.lead, r_edge));
+      end
+    end else begin
+      if (read_edge <= b_edge) begin
+        mismatch($sformatf("%s: read taken at fabric edge %0d, before the write answered at %0d; the write must go first",
+                           describe(t), read_edge, b_edge));
+      end
     end
   endtask
 
@@ -697,6 +711,8 @@ module hhe_tb;
 
   // bus monitor
   bit     fabric_reset_seen;
+  bit     port_taken;
+  longint port_taken_edge;
   bit     guard_on;
   longint guard_start;
   longint guard_end;
@@ -717,6 +733,11 @@ module hhe_tb;
       if (!fabric_reset_seen && s_axi_rvalid === 1'b1 && !read_outstanding) begin
         mismatch($sformatf("read response with no read outstanding: data %h resp %b", s_axi_rdata, s_axi_rresp));
       end
+      if (!fabric_reset_seen && port_taken
+          && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)) begin
+        mismatch($sformatf("ready before the response of the transaction taken at fabric edge %0d: awready %b wready %b arready %b",
+                           port_taken_edge, s_axi_awready, s_axi_wready, s_axi_arready));
+      end
       if (!fabric_reset_seen && s_axi_bvalid === 1'b1 && !write_outstanding) begin
         mismatch($sformatf("write response with no write outstanding: resp %b", s_axi_bresp));
       end
@@ -735,6 +756,20 @@ module hhe_tb;
       end
     end
     fabric_reset_seen = (rst_fabric_n === 1'b0);
+
+    // One transaction at a time: from a handshake until its response is taken,
+    // no ready may rise.
+    if (rst_fabric_n !== 1'b1) begin
+      port_taken = 1'b0;
+    end else begin
+      if ((s_axi_bvalid === 1'b1 && s_axi_bready) || (s_axi_rvalid === 1'b1 && s_axi_rready)) begin
+        port_taken = 1'b0;
+      end
+      if ((s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_awvalid && s_axi_awready === 1'b1)) begin
+        port_taken = 1'b1;
+        port_taken_edge = fabric_edges;
+      end
+    end
   end
 
   // step length
@@ -773,6 +808,8 @@ module hhe_tb;
     t.step_read = 1'b0;
     t.w_delay = 0;
     t.aw_delay = 0;
+    t.lead = 0;
+    t.read_first = 1'b0;
     t.line = cmd_index;
     return t;
   endfunction
@@ -1076,6 +1113,8 @@ module hhe_tb;
         t.data = c;
         t.read_addr = b[15:0];
         t.expect_data = data_words[b[31:16]];
+        t.lead = int'(a[19:16]);
+        t.read_first = a[20];
         axi_queue.push_back(t);
       end
 
@@ -1141,6 +1180,8 @@ module hhe_tb;
     guard_end = 0;
     reopen_armed = 1'b0;
     reopen_deadline = 0;
+    port_taken = 1'b0;
+    port_taken_edge = 0;
     pin_reference_edge = 0;
     tracked_resp = OKAY;
     read_outstanding = 1'b0;
