@@ -15,9 +15,20 @@ export PLATFORM_DIR SRAM_DIR
 SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) TMPDIR=/tmp
 HHE_PARAMETERS = $(if $(GATE_PIPES),SYNTH_PARAMETERS=GATE_PIPES=$(GATE_PIPES))
 
-$(HHE_NETLIST): tools/synth.tcl $(HHE_RTL) constraints/hhe_func.sdc
+# The netlist is built for a clock 18% shorter than sign-off's. At the real
+# period synthesis hands its spare time back as area, and placement then
+# found the design 4 ns short where synthesis had seen +0.07 ns.
+SYNTH_PERIOD_SCALE ?= 0.82
+HHE_SYNTH_SDC = build/hhe/constraints/hhe_func_synth.sdc
+
+$(HHE_SYNTH_SDC): constraints/hhe_func.sdc tools/tools.mk
 	mkdir -p $(@D)
-	$(SYNTH_ENV) $(HHE_PARAMETERS) SYNTH_TOP=hhe SYNTH_OUT=$(@D) SYNTH_SDC=constraints/hhe_func.sdc \
+	awk -v scale=$(SYNTH_PERIOD_SCALE) \
+	    '/^set (core|fabric)_period / { $$3 = sprintf("%.3f", $$3 * scale) } { print }' $< > $@
+
+$(HHE_NETLIST): tools/synth.tcl $(HHE_RTL) $(HHE_SYNTH_SDC)
+	mkdir -p $(@D)
+	$(SYNTH_ENV) $(HHE_PARAMETERS) SYNTH_TOP=hhe SYNTH_OUT=$(@D) SYNTH_SDC=$(HHE_SYNTH_SDC) \
 	$(GATESYN) --run-record $(@D)/run-record.json tools/synth.tcl $(HHE_RTL) > $(@D)/synth.log 2>&1 \
 	    || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
@@ -83,4 +94,15 @@ xcheck: $(HHE_NETLIST) $(XCHECK_BENCH)
 	    || { tail -40 build/hhe/xcheck/sim.log; exit 1; }
 	tail -5 build/hhe/xcheck/sim.log
 
-.PHONY: equiv-synth equiv-placed xcheck
+# The same bench on the RTL or on a layout netlist, for the checks' make
+# include: XCHECK_DESIGN lists the design's own files, XCHECK_LOG the log.
+XCHECK_THREADS ?= 4
+
+sim-xcheck: $(XCHECK_BENCH)
+	mkdir -p $(dir $(XCHECK_LOG))
+	$(POPPY) sim -nospecify --threads $(XCHECK_THREADS) --top $(XCHECK_TOP) \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_DESIGN) $(XCHECK_BENCH) > $(XCHECK_LOG) 2>&1 \
+	    || { tail -20 $(XCHECK_LOG); exit 1; }
+	grep '^xcheck:' $(XCHECK_LOG)
+
+.PHONY: equiv-synth equiv-placed xcheck sim-xcheck
