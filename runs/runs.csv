@@ -3,3 +3,16 @@ synth-first,2026-12-21,be98b2c + uncommitted RTL,synthesis (3 gate pipelines),0.
 synth-pipes2,2026-12-21,be98b2c + uncommitted RTL,synthesis (2 gate pipelines),0.19,,,,,1025000
 place-first,2026-12-21,4615c19 + uncommitted flow,global placement,-2.184,-275.673,-0.704,0.097,,1326100
 synth-solver-rework,2026-12-21,4615c19 + uncommitted RTL,synthesis (3 gate pipelines),0.17,,,,,985000
+synth-short-clock,2026-12-21,98e2068 + uncommitted tools,synthesis (5.963 ns aim),-0.02,,,,,1041935
+place-2a,2026-12-21,98e2068 + uncommitted flow,global placement,-1.569,-582.458,-0.691,0.097,,1305506
+place-2b,2026-12-21,98e2068 + uncommitted flow,global placement,-1.673,-96.358,-0.698,0.096,,1295904
+route-1,2026-12-21,ef8f688 + uncommitted flow,global placement,-0.805,-17.259,-0.668,0.097,,1296405
+route-1,2026-12-21,ef8f688 + uncommitted flow,global route,0.000,0.000,0.100,230,,1313899
+route-1,2026-12-21,ef8f688 + uncommitted flow,final (extracted),0.721,0.000,0.075,230,0,1314215
+pair-1,2026-12-21,ef8f688 + uncommitted flow,final r0 (extracted),-1.154,-3.847,0.071,,0,6251
+pair-1,2026-12-21,ef8f688 + uncommitted flow,final mx (extracted),-1.140,-3.734,0.116,,0,6289
+route-1,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.639,,0.050,,,
+route-2,2026-12-21,ef8f688 + uncommitted flow,final (extracted),0.626,0.000,0.014,249,0,1312283
+route-2,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.565,,0.042,,,
+route-3,2026-12-21,ef8f688 + uncommitted flow,final after hold ECO (extracted),0.785,0.000,0.097,217,0,1311067
+route-3,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.286,,0.082,,,

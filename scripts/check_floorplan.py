@@ -8,6 +8,13 @@ import sys
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 CHAIN_SPREAD = 0.03
+# farthest a wrapper's read data register may sit from its macro's pin edge, in um
+READ_REGISTER_REACH = 30.0
+# The regions guide global placement only and are gone from the placed DEF.
+# A unit's named cells must still lie in its region, give or take this
+# margin in um, all but this share of them.
+REGION_MARGIN = 10.0
+REGION_STRAYS = 0.01
 REPEATERS = {"A": ("X", "Y"), "D": ("Q",)}
 
 
@@ -115,8 +122,18 @@ def check_outline(report, layout, design, settings, layout_mk):
     report.check(settings.get("MAX_ROUTING_LAYER") == "Metal5" and settings.get("MIN_ROUTING_LAYER") == "Metal2",
                  f"signal layers Metal2 to Metal5 (got {settings.get('MIN_ROUTING_LAYER')} "
                  f"to {settings.get('MAX_ROUTING_LAYER')})")
-    report.check(design["regions"] and set(design["regions"]) == set(layout["regions"]),
-                 f"unit regions {sorted(design['regions'])}")
+
+def check_regions(report, layout, design):
+    """The named cells of each unit lie in its region."""
+    for name, region in layout["regions"].items():
+        boxes = [[b[0] - REGION_MARGIN, b[1] - REGION_MARGIN, b[2] + REGION_MARGIN, b[3] + REGION_MARGIN]
+                 for b in region["boxes"]]
+        prefixes = tuple(f"{unit}." for unit in region["units"])
+        cells = [c for n, c in design["components"].items() if n.startswith(prefixes) and c["x"] is not None]
+        strays = [c for c in cells
+                  if not any(b[0] <= c["x"] <= b[2] and b[1] <= c["y"] <= b[3] for b in boxes)]
+        report.check(cells and len(strays) <= REGION_STRAYS * len(cells),
+                     f"region {name}: {len(strays)} of {len(cells)} named cells outside it")
 
 
 def check_macros(report, layout, design):
@@ -136,6 +153,19 @@ def check_macros(report, layout, design):
         faces = {("bottom", "R0"): "south", ("bottom", "MX"): "north",
                  ("top", "R0"): "north", ("top", "MX"): "south"}.get((plan["pin_edge"], orient))
         report.check(faces == plan["pins_face"], f"{name} is {orient}, pins face {faces}, the band is {plan['pins_face']}")
+
+
+def check_read_registers(report, layout, design):
+    """Each wrapper's read data registers lie along its macro's pin edge."""
+    for plan in layout["macros"]:
+        edge = plan["y"] if plan["pins_face"] == "south" else plan["y"] + plan["height"]
+        pattern = re.compile(re.escape(plan["unit"]) + r"\.(a_|b_)?rdata\\?\[")
+        distances = [abs(c["y"] - edge) for name, c in design["components"].items()
+                     if pattern.match(name) and c["master"].startswith("sg13g2_sdfrbp") and c["y"] is not None]
+        farthest = max(distances) if distances else None
+        report.check(farthest is not None and farthest <= READ_REGISTER_REACH,
+                     f"{plan['unit']}: {len(distances)} read data registers, the farthest "
+                     f"{farthest if farthest is None else round(farthest, 1)} um from the pin edge")
 
 
 def check_keepouts(report, layout, design):
@@ -286,6 +316,8 @@ def main():
     check_outline(report, layout, design, settings, layout_mk)
     check_macros(report, layout, design)
     check_keepouts(report, layout, design)
+    check_regions(report, layout, design)
+    check_read_registers(report, layout, design)
     check_pins(report, layout, design)
     check_chains(report, design, args.chains)
     print(f"{report.passes} passed, {report.failures} failed")

@@ -1,6 +1,7 @@
 # layout picture from a DEF
 #   QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
-# with PICTURE_DEF, PICTURE_PNG and PICTURE_LEFS (technology LEF first) set
+# with PICTURE_DEF, PICTURE_PNG and PICTURE_LEFS (technology LEF first) set,
+# and PICTURE_WIRES for a routed layout
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -18,7 +19,7 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(PICTURE_WIRES)]
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true

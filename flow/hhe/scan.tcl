@@ -185,13 +185,28 @@ set orphans {}
 for {set k 0} {$k < $chain_count} {incr k} {
     lassign [lindex $chains $k] order fabric_count
 
-    # scan_in, after its port buffer if it has one
-    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    # scan_in, after its port buffer; a port that the netlist left unread
+    # has none, so it gets one here. Repair removed such buffers where it
+    # could, so they are kept from it.
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set net [$port getNet]
+    set buffer NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-            set net [[output_iterm [$iterm getInst]] getNet]
+            set buffer [$iterm getInst]
+            set net [[output_iterm $buffer] getNet]
         }
     }
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_${k}_buffer"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_${k}_buffered"]
+        [$buffer findITerm X] connect $net
+        set pin [$port getBBox]
+        $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
+    }
+    $buffer setDoNotTouch 1
 
     set index 0
     foreach flop $order {
