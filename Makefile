@@ -32,6 +32,9 @@ floorplan place check-floorplan:
 	@exit 1
 endif
 
+# the project's own checks, for what sign-off does not judge
+include checks/checks.mk
+
 help:
 	@echo "targets: bench synth synth-pair synth-units place equiv early ci signoff views-sdc"
 
@@ -95,6 +98,7 @@ signoff:
 	$(SIGNOFF) run signoff/hhe.toml --out build/signoff/hhe
 	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=r0 --out build/signoff/hhe_pair-r0
 	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=mx --out build/signoff/hhe_pair-mx
+	$(MAKE) own-checks
 
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once

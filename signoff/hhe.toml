@@ -42,3 +42,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan flow puts where a chain crosses from clk_fabric to clk_core"
+
+# Registers and memory words are 32 bits wide, so the byte offset within a
+# word carries nothing (the interface ignores address bits 1:0).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite byte offset within a 32-bit word; every access is a whole word with byte strobes"
