@@ -367,7 +367,8 @@ module hhe_config (
       GROUP_CYCLES:    register_value[15:0] = step_cycles_last;
       GROUP_INSTANCE:  register_value[3:0] = instance_written;
       GROUP_THRESHOLD: register_value[15:0] = threshold_written;
-      GROUP_CLASS:     register_value[15:0] = class_written[answer_index];
+      // 28 coefficients in a 5-bit index: the top four codes read zero
+      GROUP_CLASS:     register_value[15:0] = (answer_index < 5'd28) ? class_written[answer_index] : 16'd0;
       GROUP_TARGET:    register_value[7:0] = target_written[answer_index[3:0]];
       GROUP_STIMULUS:  register_value = {{8{answer_stimulus[23]}}, answer_stimulus};
       default:         register_value = 32'd0;

@@ -49,3 +49,10 @@ reason = "lockup latches that the scan flow puts where a chain crosses from clk_
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "AXI4-Lite byte offset within a 32-bit word; every access is a whole word with byte strobes"
+
+# Synthesis rebalances the solver's slot and forwarding pipelines, so some of
+# their registers no longer pair by name with the RTL's; the equivalence check
+# with registers free proves the synthesized netlist equal to the RTL.
+[[retimed]]
+registers = ["u_hines.*"]
+reason = "synthesis moves registers of the solver's slot and forwarding pipelines; proved equal to the RTL with registers unpaired"
