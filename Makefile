@@ -32,6 +32,9 @@ floorplan place check-floorplan:
 	@exit 1
 endif
 
+# the pair's layout flow
+include flow/pair.mk
+
 # the project's own checks, for what sign-off does not judge
 include checks/checks.mk
 

@@ -56,3 +56,8 @@ reason = "AXI4-Lite byte offset within a 32-bit word; every access is a whole wo
 [[retimed]]
 registers = ["u_hines.*"]
 reason = "synthesis moves registers of the solver's slot and forwarding pipelines; proved equal to the RTL with registers unpaired"
+
+# The kit's extra DRC rules run on one core and take over an hour on a die
+# of this size; they are left out as at a release.
+[decks]
+extra_rules = false

@@ -1,0 +1,30 @@
+# pins of the pair
+
+source $::env(PAIR_LAYOUT_TCL)
+
+set block [ord::get_db_block]
+
+# Each pin is drawn inward from its edge as on the engine, 0.2 um wide and
+# 1 um deep, so its centre lies half a micron inside the die.
+set width 0.2
+set depth 1.0
+set placed {}
+foreach entry $pair_pins {
+    lassign $entry name layer edge x y
+    switch $edge {
+        west  {set centre [list [expr {$x + $depth / 2}] $y]; set size [list $depth $width]}
+        east  {set centre [list [expr {$x - $depth / 2}] $y]; set size [list $depth $width]}
+        south {set centre [list $x [expr {$y + $depth / 2}]]; set size [list $width $depth]}
+        north {set centre [list $x [expr {$y - $depth / 2}]]; set size [list $width $depth]}
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "port $name of the floorplan is not in the netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    lappend placed $name
+}
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $placed [$bterm getName]] < 0 && [$bterm getSigType] ni {POWER GROUND}} {
+        error "port [$bterm getName] has no place in the floorplan"
+    }
+}
