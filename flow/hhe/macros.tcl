@@ -130,6 +130,53 @@ foreach entry $floorplan_macros {
               [expr {$other_area / $::hhe_dbu / $::hhe_dbu}] $other_rows]
 }
 
+# ring edge strips
+# The ring's input stage sits at the west pins and its output stage at the
+# east pins, so that a neighbour's register is a short wire away and the
+# block's ring arcs carry no long wire into the chip's timing.
+set ring_depth [to_dbu 40]
+set ring_margin [to_dbu 12]
+foreach {side stage} {west input_ east out_} {
+    set pins_y {}
+    foreach bterm [$block getBTerms] {
+        if {![string match [expr {$side eq "west" ? "ring_in_*" : "ring_out_*"}] [$bterm getName]]} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins_y [$box yMin] [$box yMax]
+            }
+        }
+    }
+    if {$pins_y eq {}} {
+        error "no ring pins on the $side edge"
+    }
+    set cells {}
+    set kept {}
+    foreach inst [dict get $unit_cells u_ring] {
+        if {[string match "u_ring.${stage}*" [$inst getName]]} {
+            lappend cells $inst
+        } else {
+            lappend kept $inst
+        }
+    }
+    if {$cells eq {}} {
+        error "no ring stage registers u_ring.${stage}* found"
+    }
+    dict set unit_cells u_ring $kept
+    set y0 [expr {[tcl::mathfunc::min {*}$pins_y] - $ring_margin}]
+    set y1 [expr {[tcl::mathfunc::max {*}$pins_y] + $ring_margin}]
+    if {$side eq "west"} {
+        set x0 [$core xMin]
+        set x1 [expr {$x0 + $ring_depth}]
+    } else {
+        set x1 [$core xMax]
+        set x0 [expr {$x1 - $ring_depth}]
+    }
+    dict set strips ring_$side [list $x0 $y0 $x1 $y1 $cells]
+    puts [format "strip ring_%s: %d cells" $side [llength $cells]]
+}
+
 # A band box less the strips, as boxes.
 proc cut_strips {box strips} {
     set pieces [list $box]
