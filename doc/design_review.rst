@@ -7,11 +7,12 @@ Concrete cases were worked through it step by step (area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards), only faults that could be shown with a failing
 case were kept, and the plan was then fixed. SR-1 to SR-6 are later cases,
-found against the specification, that changed the design. They are kept in
-the same form.
+found against the specification, that changed the design. SR-7 to SR-11
+were found by the synthesis, layout and sign-off runs after the plan. They
+are all kept in the same form.
 
 Names in the last column are runs of the top-level testbench unless they are
-said to be a flow step or sign-off.
+said to be a flow step or sign-off, or are our own checks (``check-*``).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,8 @@ said to be a flow step or sign-off.
        with a memory update runs a fixed 16-cycle template. A forwarded d and b
        waits in its neuron's register until the parent's slot.
      - ``stars`` and ``mixed`` against the model, wrapper assertion of one
-       request per port and cycle, the step length of ``stars`` at most 1,100
+       request per port and cycle, the step length of ``stars`` at most 1,250
+       with two gate pipelines (see SR-7)
    * - DR-3
      - moderate
      - After reset and before the first strobe the host writes ``u_rate_m``
@@ -139,7 +141,7 @@ said to be a flow step or sign-off.
        ``hhe_config`` moves to the south centre of band B. The widths are
        corrected to 331, 413 and 494 um.
      - Flow step: global placement with unit regions, cell area per region
-       against the placement density
+       against the placement density, ``make check-floorplan``
    * - SR-1
      - serious
      - When a 10-cycle round follows a 16-cycle round, neuron j's slots lie
@@ -185,11 +187,67 @@ said to be a flow step or sign-off.
        could clear the core.
      - ``scan_mode`` holds every internal clear inactive in shift and in
        capture.
-     - ``resets`` (``scan_mode`` high stops a core reset). The scan
-       load-capture-unload simulation of the layout's netlist will cover it
-       too, but it is not built yet.
+     - ``resets`` (``scan_mode`` high stops a core reset), ``check-scan``
+       (a capture with ``scan_mode`` high on the layout's netlist unloads the
+       same bits as a run with every clear held off)
+   * - SR-7
+     - moderate
+     - The first synthesis gave 68,007 cells and 10,910 registers with three
+       gate pipelines, about twice the plan, and the planned outline could
+       not hold them. With two gate pipelines the star step takes 1,205
+       cycles, over the specification's limit of 1,100.
+     - The outline is derived again from the synthesized area, and
+       ``GATE_PIPES`` is 2. The step is inside the 1,250 cycles that the
+       requirement accepts for two pipelines. The goal of 1,100 stays open
+       and listed as pending.
+     - ``stars`` (longest step), sign-off goal ``bench_max_step_cycles``
+   * - SR-8
+     - serious
+     - The first placement missed the clock by 4.03 ns. A class coefficient
+       register fed the whole gK x n^4 product and its rounding in one cycle
+       (30 logic levels), and the new gate values crossed from band A to
+       ``hhe_cond`` in one cycle over 0.6 to 1.2 mm of wire.
+     - ``hhe_cond`` registers the selected class coefficients, every
+       product of 16 x 12 bits or wider is split by a register, and every
+       signal between the bands passes two plain registers.
+     - Flow step: timing after placement, sign-off slack at slow and fast
+   * - SR-9
+     - serious
+     - The unit regions stayed in place through detailed placement, which
+       keeps every cell that belongs to no region out of all of them. The
+       clock and repair buffers were pushed into the gaps between regions,
+       up to 1 mm from their registers, and the tree came out 37 levels deep
+       with 3.95 ns of insertion delay and 1.44 ns of skew.
+     - The regions guide global placement only and are removed after it,
+       and the tree is built for 200 ps of slew at the slow corner.
+     - ``check-clocks`` (insertion and skew at slow and fast), sign-off
+       clocks check
+   * - SR-10
+     - moderate
+     - The mutants check simulates the RTL as its own front end reads it,
+       and that reading got two constructs wrong: the indexed part-select that wrote the staging
+       register, and the spike compartment capture, whose part-selects
+       indexed by neuron lost the spike compartment of every neuron but 0.
+       The testbench then failed with no mutant on, so no mutant could be
+       judged.
+     - Both are written with constant selects, the staging register by
+       fixed halves and the capture by a compare per neuron. The logic is
+       unchanged.
+     - Sign-off mutants check, whose run with no mutant on passes
+   * - SR-11
+     - serious
+     - The first layout of the pair found the ``ring_in_*`` pins loaded with
+       up to 365 fF and the ``ring_out_*`` arcs slow (4.81 ns from the clock
+       pin to ``ring_out_data[12]``). At the slow corner 29 of the 42 seam
+       nets were over their capacitance limit, and ten output ports of the
+       pair missed setup. The placer had pulled the ring's input and output
+       stage registers inward.
+     - Strips at the west and east ring pins hold the input and output
+       stage registers during global placement. No recorded run has
+       measured the fix yet.
+     - Sign-off electrical and slack checks of ``hhe_pair``, ``check-flat``
 
 Two concerns could not be shown as faults and stay in the plan's risks: the
 clock tree's insertion delay, which would reach 2.8 to 3 ns with two clock
 gates in series and is the reason the gates are one level deep, and the star
-step, which leaves only 38 of the 1,100 cycles.
+step, which leaves 45 of the 1,250 cycles with two gate pipelines.

@@ -3,11 +3,12 @@ hhe integration notes
 =====================
 
 The chip uses twelve identical copies of the hard macro ``hhe`` in two rows
-of six. Every copy connects to its ring neighbours by abutment, takes both
-clocks and both resets at the centre of its south edge, and has its own
-AXI4-Lite slave port. The engine and the ports are described in the engine
-specification and in the hhe interface. The outline and the reasons behind
-it are in the kaposvar-hhe plan, section Floorplan.
+of six. Each copy is 2,301.6 x 1,534.68 um. Every copy connects to its ring
+neighbours by abutment, takes both clocks and both resets at the centre of
+its south edge, and has its own AXI4-Lite slave port. The engine and the
+ports are described in the engine specification and in the hhe interface.
+The outline and the reasons behind it are in the kaposvar-hhe plan, sections
+Floorplan and What the first synthesis changed.
 
 Placing the copies
 ==================
@@ -29,25 +30,44 @@ pins                                                            edge  order at R
 ``ring_out_data[39:0]``, ``ring_out_valid``, ``ring_out_step``  east  the same offsets and order
 ==============================================================  ====  =================================
 
-At MX the order runs from north to south, and since both copies of a row have
-the same orientation their pins still meet one to one. The exact offsets are
-in the pin order file of the hand-off.
+At R0 the pins run every 1.68 um from 506.94 um (``ring_*_data[0]``) to
+575.82 um (``ring_*_step``) above the die's south edge. At MX the order runs
+from north to south, and since both copies of a row have the same
+orientation their pins still meet one to one. The exact offsets are in
+``ring_pins.txt`` of the hand-off.
+
+Abutted pins touch, so the router draws no wire between them and the seam
+nets get no parasitics. ``hhe_pair`` adds a Metal3 wire of 1 um across the
+seam, inside both pins, and the chip needs the same. The engine's LEF does
+not show the gates behind its input pins, so the router's antenna repair
+can't see them either. The pair puts an antenna diode next to every engine
+input whose driver is more than 100 um away (run record "First layout of
+hhe_pair"), and the chip must do likewise.
 
 No tuning of the clock at the top level is needed for the abutted ring.
 Inside every copy the clock tree is held to at most 2.7 ns of insertion delay
-and 0.6 ns of skew, the ring's port registers sit near the mean arrival, and
-the paths from the ring pins to those registers are short. A path from one
-copy's output register to the next copy's input register therefore closes
-in one core cycle as long as the chip's tree delivers ``clk_core`` to the
-copies' clock pins balanced, with the latency given in the Liberty views.
-Where the ring leaves the end of a row, the chip routes it with its own
-wires, and that wire must fit in what the Liberty arcs of the two ports leave
-of one core period.
+and 0.6 ns of skew, and the ring's port registers sit near the mean arrival.
+A path from one copy's output register to the next copy's input register
+therefore closes in one core cycle as long as the chip's tree delivers
+``clk_core`` to the copies' clock pins balanced. Across the seam of the pair
+this path had +0.40 ns of setup slack at the slow corner and +0.66 ns of
+hold slack at the fast corner, timed through the Liberty views (run record
+"First layout of hhe_pair"). Where the ring leaves the end of a row, the chip
+routes it with its own wires, and that wire must fit in what the Liberty
+arcs of the two ports leave of one core period. Note that those arcs hold
+the engine's clock latency (see Clocks), and that the ring outputs are still
+slow (see Open items).
 
 A packet or strobe passes each copy in three core cycles. The twelve copies
 are identical, so every copy starts with instance id 0. The host must write a
 different id into each copy's INSTANCE register before it sets run enable,
 and the id takes effect at the first accepted strobe.
+
+The engine is built with two gate pipelines, so a step may take up to 1,250
+core cycles (9.09 us). The longest measured step is 1,205 cycles (run
+record "First whole sign-off of hhe"). A strobe that arrives during a step
+is passed on but ignored and sets the overrun bit, so strobes must come at
+least a step apart.
 
 Clocks
 ======
@@ -60,9 +80,28 @@ clocks as an ordinary single-cycle path, so any other relation, or a phase
 offset between them, is not covered by its timing. Which core edges carry a
 fabric edge does not matter to the macro.
 
-The insertion delay of both trees is part of the Liberty views, so the chip's
-clock tree balances to the macros' clock pins like any other sink. In scan
-shift both clocks run at 40 ns (25 MHz).
+The insertion delay of both trees is part of the Liberty views, which count
+latency from the macro's clock pins, so the chip's clock tree balances to
+the macros' clock pins like any other sink. The measured latencies at the
+slow corner are:
+
+==============  ================  =====  ==========================================
+clock           latency (ns)      skew   run record
+==============  ================  =====  ==========================================
+``clk_core``    about 1.83        0.26   Second routing of hhe, with the hold ECO
+``clk_fabric``  0.64 to 0.67      0.03   First routing of hhe
+==============  ================  =====  ==========================================
+
+In scan shift both clocks run at 40 ns (25 MHz).
+
+``hhe_pair`` shows one way to feed two copies. Each clock port drives a root
+buffer (``sg13g2_buf_16``) on the seam, which drives one leaf buffer
+(``sg13g2_buf_8``) right under each engine's clock pin. The two branches are
+about 1,150 um long and built alike. The split is placed before global
+placement and kept from the tree builder and the repairs, so that neither
+trades skew between the engines for timing. Before routing it measured
+412.9 to 413.5 ps on ``clk_core`` and 452.3 to 454.0 ps on ``clk_fabric``
+at the slow corner (run record "First layout of hhe_pair").
 
 Resets
 ======
@@ -84,17 +123,29 @@ hhe interface, section Resets.
 Power
 =====
 
-The macro's supply pins are its TopMetal1 stripes (VDD and VSS), which run
-north to south over the whole macro. The chip's TopMetal2, running east to
-west, must cross and feed every one of them. Inside the macro the signals use
-Metal1 to Metal5 and the grid uses Metal5 and TopMetal1, so the chip can only
-route over the macro on TopMetal2.
+The macro's supply pins are its TopMetal1 stripes (VDD and VSS), 2.2 um
+wide at a pitch of 75.6 um, which run north to south over the whole macro.
+The chip's TopMetal2, running east to west, must cross and feed every one of
+them. Inside the macro the signals use Metal1 to Metal5 and the grid uses
+Metal5 and TopMetal1, so the chip can only route over the macro on
+TopMetal2.
 
 Static IR drop is limited to 3% per rail in total. The macro uses 2.5% of it
-below its TopMetal1 pins, and 0.5% is left for the chip's TopMetal2. The
-``hhe_pair`` level carries its own TopMetal2 stripes, fed at the points where
-the chip would feed them, and is checked against that 0.5%. A chip grid at
-least as dense as the pair's, fed the same way, should stay within the share.
+below its TopMetal1 pins and measured 0.065% at a workload power of 54.6 mW
+(run record "First whole sign-off of hhe"). The other 0.5% is left for the
+chip's TopMetal2.
+
+``hhe_pair`` carries its own TopMetal2 stripes in its place: 5 um wide, in
+VSS and VDD pairs 2 um apart, at a pitch of 18.685 um over the whole height.
+The pair assumes that the chip feeds every stripe at both ends, where it
+leaves a row of engines, and it is fed at 336 such points, 2.5 um in from
+its west and east die edges. With each engine at an estimated 120 mW, its
+worst drop is 0.35% on VDD and 0.32% on VSS, and it would reach the 0.5%
+share at about 170 mW per engine (run record "First layout of hhe_pair").
+Note that the pair spans two engines between its feeds. A chip that feeds a
+row of six only at its ends has three times that span, which the pair's
+check does not cover, so its stripes need feeds at least every two copies
+or a lower resistance.
 
 Scan
 ====
@@ -114,8 +165,10 @@ port            dir  use
 ``scan_en`` and ``scan_mode`` must be low in functional use. A chain that
 passes from ``clk_fabric`` registers to ``clk_core`` registers has a lockup
 latch there, so the tester can drive both clock pins from one shift clock.
-The chain lengths are written by the scan insertion step and stand in its
-report. How the chip joins the chains of twelve copies is its own choice.
+The 11,131 registers form eight chains of about 1,391 flops. Chains 2, 3
+and 4 begin with the 96 ``clk_fabric`` flops and hold the lockup latches.
+The exact lengths stand in the report of the scan insertion step. How the
+chip joins the chains of twelve copies is its own choice.
 
 Bus port
 ========
@@ -131,28 +184,38 @@ the outcome of every meeting of requests are in the hhe interface.
 Hand-off
 ========
 
-==================  =============================================================
-view                contents
-==================  =============================================================
-GDS                 the complete layout, SRAM macros merged in
-abstract LEF        outline, pins, and obstructions on every layer up to TopMetal1
-Liberty             port timing with the clock latency, at slow (1.08 V, 125 C),
-                    typical and fast
-netlist             the routed gate-level netlist with scan
-SPEF                the macro's extracted parasitics
-SDC                 the macro's constraints for ``func`` and ``shift``
-pin order           every pin with its edge, layer and offset
-==================  =============================================================
+``make views`` writes the hand-off into ``build/hhe/views/`` from the routed
+layout:
 
-Each corner's Liberty view is written by a separate timing run that loads
-only that corner's libraries and parasitics, so no view can carry data
-of another corner. The build of the repository produces all of these views.
+==============================  ============================================================================
+file                            contents
+==============================  ============================================================================
+``6_final.gds``                 the complete layout, SRAM macros merged in
+``6_final.def``                 the routed layout
+``hhe.lef``                     abstract LEF, outline, pins, and obstructions on every layer up to TopMetal1
+``hhe_slow.lib``                port timing with the clock latency at slow (1.08 V, 125 C)
+``hhe_typ.lib``                 the same at typical (1.2 V, 25 C)
+``hhe_fast.lib``                the same at fast (1.32 V)
+``hhe_slow.spef`` and others    the macro's parasitics, one file per corner
+``hhe.v``                       the routed gate-level netlist with scan
+``hhe.sdc``                     the macro's functional constraints
+``ring_pins.txt``               every ring pin with its edge, offset above the south edge and layer
+==============================  ============================================================================
+
+Each corner's Liberty view is written by a timing session of its own that
+loads only that corner's libraries and parasitics, so no view can carry data
+of another corner. The views' constraints leave out the port driving cell,
+whose slow buffer would otherwise go into every arc. The extraction has one
+model, the nominal one, so the slow and fast SPEF are the nominal
+parasitics scaled by 1.11 and 0.89. The shift constraints stay in the
+repository (``constraints/hhe_shift.sdc``).
 
 Checks at chip level
 ====================
 
-These are checked before the macro is taken into the chip. Their figures come
-from the sign-off runs and are kept in the run records of the repository.
+These are checked before the macro is taken into the chip, by sign-off and
+by our own checks (``make own-checks``). Figures that decide something are
+kept in the run records of the repository.
 
 * The ring and AXI4-Lite arcs of each Liberty view lie within 5% or 50 ps,
   whichever is larger, of the macro's own timing, at slow, typical and fast.
@@ -162,6 +225,37 @@ from the sign-off runs and are kept in the run records of the repository.
 * The chip's clock generator produces ``clk_fabric`` from ``clk_core`` as
   described above.
 * The chip's TopMetal2 grid stays within its 0.5% share of the IR drop.
+
+Open items
+==========
+
+``hhe`` has no passing whole sign-off yet. These items are open and matter
+to the chip:
+
+==========================  ====================================================  ===========================
+item                        state                                                 run record
+==========================  ====================================================  ===========================
+ring pins and ring outputs  ``ring_in_*`` pins carry up to 365 fF and             First layout of hhe_pair
+                            ``ring_out_*`` arcs take up to 4.81 ns, so 29 of 42
+                            seam nets are over their capacitance limit (31 with
+                            the views of the second routing). Strips that hold
+                            the ring stage registers at the pins are in the flow
+                            but not yet measured.
+pair ring port budgets      The pair's ring outputs miss by up to 1.15 ns (0.76   First layout of hhe_pair
+                            ns with the views of the second routing), because
+                            its 2.55 ns budgets count from its own clock port
+                            and take in the engines' latency.
+Metal1 pins off grid        4,096 (the report's limit) ``metal1_pin_Offgrid``     First layout of hhe_pair
+                            markers inside the engine's GDS, to be fixed in the
+                            engine.
+DRC of ``hhe``              The sixth table of the kit's extra rules did not      First whole sign-off of hhe
+                            finish, and metal density was not checked.
+LVS of ``hhe_pair``         Not run, since the pair's sign-off waits for a        First layout of hhe_pair
+                            passing sign-off of ``hhe``.
+step goal                   1,205 cycles against the goal of 1,100, inside the    First whole sign-off of hhe
+                            1,250 accepted for two gate pipelines.
+control mutants             13 of 20 caught, where the bar is 14.                 First whole sign-off of hhe
+==========================  ====================================================  ===========================
 
 Until the design is signed off, every target not yet met is listed with its
 best figure in the sign-off configuration, and the repository's README says

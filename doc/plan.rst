@@ -2,17 +2,23 @@
 kaposvar-hhe plan
 =================
 
-``hhe`` is hardened as one IHP SG13G2 macro of about 1,900 x 1,268 um. It
-holds about 33,000 standard cells and eight SRAM macros, and it closes
-137.5 MHz at the slow corner (1.08 V, 125 C). The chip places twelve copies in
-two rows of six. Copies in a row abut east to west, so the ring leaves one
-copy on its east edge and enters the next on its west edge without any wire
-of the chip's own, and the upper row is mirrored about the x axis. The engine
-itself (arithmetic, memory contents, schedule, resets) is fixed in the engine
-specification. This plan fixes how it is built and clocked.
+``hhe`` is hardened as one IHP SG13G2 macro of 2,301.6 x 1,534.68 um. It
+holds about 62,800 logic cells, 11,131 of them registers, and eight SRAM
+macros, and it closes 137.5 MHz at the slow corner (1.08 V, 125 C) with
++0.286 ns of setup slack (run record "First whole sign-off of hhe"). The chip
+places twelve copies in two rows of six. Copies in a row abut east to west,
+so the ring leaves one copy on its east edge and enters the next on its west
+edge without any wire of the chip's own, and the upper row is mirrored about
+the x axis. The engine itself (arithmetic, memory contents, schedule,
+resets) is fixed in the engine specification. This plan fixes how it is
+built and clocked.
 
-Figures marked (estimate) rest on the cell estimate, on stage counts or on
-targets. Measured figures replace them as the runs come in.
+The plan was first derived from a cell estimate of 33,000 cells. The first
+synthesis came out about twice as large, and the outline, the number of gate
+pipelines and several timing measures changed with it. Both the derivation
+and the changes are kept below. Figures marked (estimate) rest on the cell
+estimate, on stage counts or on targets. Measured figures name the run
+record that they come from.
 
 Levels
 ======
@@ -28,8 +34,9 @@ The pair checks what one macro can't: the ring's timing across the seam, timed
 flat, and DRC and LVS of two abutted copies. It is built in two variants,
 ``r0`` with both copies at R0 as in the lower row, and ``mx`` with both at MX
 as in the upper row. Clocks and resets are shared, and each copy keeps its own
-bus port (``s0_axi_*`` and ``s1_axi_*``). The pair adds no logic beyond the
-router's buffers. Its TopMetal2 stripes stand in for the chip's grid.
+bus port (``s0_axi_*`` and ``s1_axi_*``). The pair adds no logic beyond port
+buffers, the clock split and the router's buffers. Its TopMetal2 stripes stand
+in for the chip's grid.
 
 Units
 =====
@@ -55,9 +62,11 @@ That is about 33,000 cells, of which about 4,700 are registers. Hold repair on
 the macro inputs adds 650 to 960 delay cells (estimate). Every product goes
 through ``hhe_mul``, which is counted inside the units that use it.
 
-The number of gate pipelines is the parameter ``GATE_PIPES`` (3 by default).
-If the first synthesis comes out much larger than planned, two pipelines are
-accepted and the step limit becomes 1,250 cycles (see Throughput).
+The number of gate pipelines is the parameter ``GATE_PIPES``. The plan
+started with three. If the first synthesis came out much larger than
+planned, two pipelines were to be accepted with a step limit of 1,250 cycles
+(see Throughput). That is what happened, and the build uses two (see What
+the first synthesis changed).
 
 Memories
 ========
@@ -86,19 +95,23 @@ instance            macro                               row   side    orientatio
 Rows are numbered from north to south. Rows 2 and 3 sit back to back, with
 their pinless edges together. The only traffic between the bands is V and
 the old m going up to the gate pipelines and the three new gate values going
-down to ``hhe_cond``, with their addresses and enables, about 100 signals in
-all (estimate). They pass through the spine in pipeline registers.
+down to ``hhe_cond``, with their addresses and enables. In the RTL that is
+85 signals (21 of control, 28 of state up and 36 of gate values down).
 
 Each wrapper ties ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs low, and
 it places its read data register right at the macro's output pins. The
-macros' VDDARRAY! pins join VDD.
+macros' VDDARRAY! pins join VDD. With two gate pipelines ``u_rate_n`` is
+still read by a pipeline in band A, because the two pipelines share the
+three tables.
 
 Floorplan
 =========
 
-The floorplan is derived here from the cell estimate and the macro sizes. The
-first synthesis gives the real cell area, and the outline is then set by the
-same arithmetic.
+The floorplan was first derived from the cell estimate and the macro sizes.
+The first synthesis then gave the real cell area, and the outline was set
+again by the same arithmetic (see What the first synthesis changed). The
+derivation from the estimate is kept here, since the reasoning behind it
+still holds.
 
 Core area
 ---------
@@ -137,11 +150,9 @@ Rows and bands
 --------------
 
 From north to south the core holds macro row 1, band A, rows 2 and 3, band B
-and row 4. Each macro keeps a halo of 20 um on its pin edge, so the read data
-registers sit just beyond the pin escape, and 40 um on the edge that faces
-the spine, which keeps the corners clear where the pins, the spine's wires
-and the band meet. The edges against the core boundary and the back-to-back
-edges of rows 2 and 3 have no halo.
+and row 4. The plan gave each macro a halo of 20 um on its pin edge and 40 um
+on the edge that faces the spine, and no halo on the edges against the core
+boundary or between the back-to-back rows 2 and 3:
 
 ==================================  ===========  =========================================
 item, north to south                height (um)  note
@@ -161,15 +172,92 @@ total                               1,268
 ==================================  ===========  =========================================
 
 The macro rows take 118.78 + 3 x 136.97 = 529.7 um and the four halos 80 um,
-which leaves 658.3 um for the two bands.
+which leaves 658.3 um for the two bands. Band A was sized first. It held the
+three gate pipelines with the wrappers and delay cells of its four macros,
+about 9,100 cells or 0.16 mm2 (estimate). The pins of two macro rows face it
+from both sides, so it was planned at about 40% density, which needs
+0.40 mm2 and, over the 1,900 um width, 210 um, or 215 um in whole placement
+rows. Band B got the rest, 443 um, at 48% (estimate).
 
-Band A is sized first. It holds the three gate pipelines with the wrappers
-and delay cells of its four macros, about 9,100 cells or 0.16 mm2 (estimate).
-The pins of two macro rows face it from both sides, so we plan it at about 40%
-density, which needs 0.40 mm2 and, over the 1,900 um width, 210 um. Rounded
-up to whole placement rows that is 215 um. Band B gets the rest,
-658.3 - 215 = 443 um. Its 23,200 cells or so (0.40 mm2, estimate) then sit at
-0.40 / (0.443 x 1.9) = 48%.
+What the first synthesis changed
+================================
+
+The first synthesis came out at about twice the planned size (run record
+"First synthesis of hhe"). The build that went through the first whole
+sign-off has 62,762 logic cells and 11,131 registers (run record "First whole sign-off of hhe"), against
+33,000 and 4,700. The split by unit below comes from the first synthesis,
+with three gate pipelines and the units' borders kept:
+
+==============  ================  ===========  ==========
+unit            cells (estimate)  cells        registers
+==============  ================  ===========  ==========
+``u_hines``     9,000             23,546       2,958
+``u_cond``      7,500             12,794       1,136
+``u_sites``     3,000             7,304        1,157
+``u_config``    1,800             6,355        1,393
+``u_gate_*``    3 x 2,800         3 x 3,840    3 x 540
+``u_ring``      1,200             1,910        508
+``u_seq``       900               1,144        499
+``u_axi``       700               343          94
+wrappers        600               2,818        1,540
+==============  ================  ===========  ==========
+
+The solver is 2.6 times its estimate, and the configuration 3.5 times,
+mostly for the registers of the written and working copies. Registers make
+up about half of the cell area, so the register count drove the area as
+much as the multipliers did.
+
+Gate pipelines
+--------------
+
+Two gate pipelines save only about 3,000 cells, but the requirements accept
+them with a step of 1,250 cycles, and the build uses them (``GATE_PIPES`` is
+2 by default in ``hhe``). The two pipelines share the three rate tables over
+three cycles for every two compartments, so the cell update takes 384 cycles
+instead of 256. ``u_gate_n`` exists only with ``GATE_PIPES`` set to 3.
+
+Outline as built
+----------------
+
+The outline is derived from the synthesized netlist by the same arithmetic,
+with every flop counted as its scan twin:
+
+* cells, 1,203,815 um2, and macros, 757,789 um2, at 56% give 3.50 mm2
+* width sqrt(3.50 x 1.5) = 2,292.0 um on the site grid
+* height 3.50 / 2.292 = 1,527.12 um, 404 placement rows
+
+The core is 2,292.0 x 1,527.1 um (ratio 1.50), and with 4.8 um margins east
+and west and 3.78 um north and south the die is 2,301.6 x 1,534.68 um. The
+core starts at 56.0% and ends at 59.1% after routing (run record "First
+whole sign-off of hhe"). The outline was sized on the netlist of the second
+placement (run record "Second placement of hhe"), whose cell area is 0.2%
+smaller than the routed one.
+
+The halos were narrowed to 15 um on the pin edges and 10 um towards the
+spine, with a 4 um channel between rows 2 and 3. The bands share the height
+left by the macro rows in proportion to their cell area at the placement
+density of 0.60:
+
+==================================  ===========  =========================================
+item, north to south                height (um)  note
+==================================  ===========  =========================================
+row 1                               118.78
+halo                                15
+band A                              162.54       ``u_gate_m`` and ``u_gate_h``, 43% full
+halo                                15
+row 2                               136.97
+channel                             4
+row 3                               136.97
+halo                                15
+band B                              770.89       about 53% full
+halo                                15
+row 4                               136.97
+total                               1,527.12
+==================================  ===========  =========================================
+
+Band A is lower than planned because it now holds two pipelines. Every
+unit keeps the band that the plan gave it, and the unit regions guide global
+placement only (hhe design review, SR-9).
 
 Spine
 -----
@@ -177,22 +265,48 @@ Spine
 Every row has its west macro against the west edge and its east macro against
 the east edge, so the space between them forms a spine up the middle:
 
-=====  ==========================  ==========  =====================
-row    macros, west and east       spine (um)  after halos (um)
-=====  ==========================  ==========  =====================
-1      1P and 1P                   331         251
-2      1P and 2P                   413         333
-3      2P and 2P                   494         414
-4      1P and 2P                   413         333
-=====  ==========================  ==========  =====================
+=====  ==========================  ==============  ==============  =====================
+row    macros, west and east       plan (um)       built (um)      built, after halos
+=====  ==========================  ==============  ==============  =====================
+1      1P and 1P                   331             723             703
+2      1P and 2P                   413             805             785
+3      2P and 2P                   494             886             866
+4      1P and 2P                   413             805             785
+=====  ==========================  ==============  ==============  =====================
 
-For example row 1 leaves 1,900 - 2 x 784.48 = 331 um, and the two 40 um
-halos reduce that to 251 um. At rows 2 and 3 the spine carries the pipelined
-signals between the bands. At row 4 its south end, 333 x 137 um or 45,600 um2,
-holds only ``hhe_axi`` and ``hhe_seq``, about 1,600 cells or 28,000 um2
-(estimate), and that is already about 60% density. ``hhe_config`` sits in
-band B at the south centre, next to ``hhe_cond`` and ``hhe_sites``, which
-read it.
+For example row 1 leaves 2,292.0 - 2 x 784.48 = 723 um. At row 4 the
+spine's south end holds ``hhe_axi`` and ``hhe_seq`` (48% full), and
+``hhe_config`` sits above it at the south centre of band B (51% full), next
+to ``hhe_cond`` and ``hhe_sites``, which read it.
+
+Strips
+------
+
+The read data register of each wrapper must sit at its macro's pins (see
+SRAM timing), which the placer did not do on its own. Each wrapper is held
+in two strips along its macro's pin edge, just beyond the halo: the read
+data registers in the first 2 or 3 rows, and the rest of the wrapper in 8
+to 10 rows behind them. The strips are sized for 50% fill and cut out of
+the band regions. With them the read data registers lie at most 28.6 um from
+the macro's pins, against 62.7 um with a single strip (run record "First
+routing of hhe").
+
+The ring's input stage registers (``u_ring.input_*``) are held the same way
+in a strip 40 um deep along the west ring pins, and its output stage
+registers (``u_ring.out_*``) along the east ring pins. Each strip reaches
+12 um beyond the first and last pin. These strips came after the first
+layout of the pair (hhe design review, SR-11), and no recorded run has
+measured them yet.
+
+Band crossings
+--------------
+
+Every signal between band A and the south of the die passes two plain
+registers (``up_control``, ``up_state`` and ``down_gates`` in ``hhe``),
+because one cycle was too short for 0.6 to 1.2 mm of wire and the logic at
+both ends (run record "First placement of hhe"). These registers belong to
+no unit, so no region holds them, and the placer spreads them along the
+spine.
 
 Pins
 ----
@@ -212,24 +326,23 @@ total                               136
 ==================================  ======
 
 Row 4's macros reach down to the south edge and block Metal1 to Metal4 there,
-so the pins can only sit at the spine's south end, 333 um wide after the
-halos. Spread over that width on one layer, 136 pins would come every
-2.45 um, about five Metal2 tracks, with the wiring of the spine's own cells
-squeezed between them. The pins therefore alternate between the two vertical
-layers, Metal2 and Metal4, which doubles the spacing on each layer and leaves
-room for the cells' wiring and for the chip's wires to reach the pins
-straight. Both clocks
-sit at the centre of the south edge, so the tree reaches the ring registers at
-the west and east edges over equal distances.
+so the pins can only sit at the spine's south end. Spread over one layer,
+136 pins would leave too little room between them for the spine's own
+wiring, so the pins alternate between the two vertical layers, Metal2 and
+Metal4. As built they sit every 1.92 um (four Metal2 tracks), from
+x = 1,012.8 to 1,272.0 um, with the write side to the west, the read side to
+the east and scan at both ends. ``clk_core`` sits at the centre of the south
+edge on Metal2 and ``clk_fabric`` 1.92 um west of it on Metal4, so the tree
+reaches the ring registers at the west and east edges over equal distances.
 
 The ring's 42 input pins (``ring_in_data[39:0]``, ``ring_in_valid``,
 ``ring_in_step``) sit on the west edge and its 42 output pins on the east
 edge, on Metal3, which is horizontal. Each output pin has exactly the y
 offset of the matching input pin, and the order from south to north is data
-bit 0 to bit 39, then valid, then step. The pins are centred at the
-mid-height of band B, which runs from 157 to 600 um above the south core
-edge, so they are centred near 379 um (estimate). Band B spans the full width
-with no macro in it, so the ring never crosses a macro.
+bit 0 to bit 39, then valid, then step. The pins are spaced 1.68 um (four
+Metal3 tracks) and centred on the mid-height of band B, from 506.94 um to
+575.82 um above the die's south edge. Band B spans the full width with no
+macro in it, so the ring never crosses a macro.
 
 Ring timing
 -----------
@@ -241,22 +354,23 @@ edge, the centre and the east edge:
 cycle  path                                                       length
 =====  =========================================================  ===============================
 1      west neighbour's output register to our input register     a short wire in each copy
-2      input stage to middle stage                                about 950 um
-3      middle stage (decode, insertion) to output register        about 950 um
+2      input stage to middle stage                                about half the width
+3      middle stage (decode, insertion) to output register        about half the width
 =====  =========================================================  ===============================
 
-The two inner hops are half the width each. A buffered wire of 950 um takes
-well under half the 7.272 ns period at the slow corner (estimate), which
-leaves the middle stage's decode and insertion room in the third cycle.
+The plan took 950 um per inner hop (estimate). In the built outline each
+hop is about 1,150 um, half the width, which still leaves room for the middle stage's
+decode and insertion in the third cycle.
 
 The ring ports have a budget of 2.55 ns input and output delay, 35% of the
 period. Like every port budget, they count from the mean clock arrival at
-the registers, which is the same in every copy. Within its budget a pin-to-register path could take
-7.272 - 2.55 - 0.22 = 4.5 ns less setup, but two such paths in series would
-not fit in the one cycle that the seam gives them. We therefore hold each
-pin-to-register path under 1 ns (target), so that the flat path from one
-copy's output register to the next copy's input register closes with a large
-margin and the chip never has to tune it.
+the registers, which is the same in every copy. Within its budget a
+pin-to-register path could take 7.272 - 2.55 - 0.22 = 4.5 ns less setup,
+but two such paths in series would not fit in the one cycle that the seam
+gives them. We therefore hold each pin-to-register path under 1 ns (target),
+so that the flat path from one copy's output register to the next copy's
+input register closes with a large margin and the chip never has to tune
+it. The ring edge strips exist to keep it so.
 
 Clocks
 ======
@@ -275,6 +389,10 @@ with its edges aligned to ``clk_core`` edges. The two clocks are synchronous,
 so paths between them are ordinary single-cycle paths and need no exception.
 The bus budget is 7.3 ns of input and output delay against ``clk_fabric``,
 half its period, and the reset ports have 3.6 ns of input delay.
+
+Synthesis aims at a ``clk_core`` period of 5.963 ns, 18% shorter than
+sign-off's, because at the real period it spends its spare time on area. The
+shorter aim cost about 1,800 cells (run record "Second placement of hhe").
 
 Trees
 -----
@@ -297,6 +415,27 @@ includes the engine's, so no gate feeds another. Two gates in series would add
 a gate and a buffer level to every gated branch, which by stage count puts
 the insertion delay at 2.8 to 3 ns (estimate), above the limit.
 
+The tree is built for a slew of 200 ps at the slow corner (about 120 ps at
+the typical one), a skew aim of 0.35 ns and clusters of at most eight sinks
+within 60 um. The libraries' own slew aim of 84 ps gave a tree up to 37
+levels deep (run record "First routing of hhe"). As built:
+
+======================================  ================  =========================================
+figure                                  value             run record
+======================================  ================  =========================================
+levels                                  7 to 9            First routing of hhe
+``clk_core`` insertion at the flops     about 1.83 ns     Second routing of hhe, with the hold ECO
+``clk_core`` skew at the flops          0.26 ns           Second routing of hhe, with the hold ECO
+``clk_core`` spread with SRAM clocks    0.51 ns           Second routing of hhe, with the hold ECO
+``clk_fabric`` insertion                0.64 to 0.67 ns   First routing of hhe
+clock slew, typical corner              129 ps            Second routing of hhe, with the hold ECO
+======================================  ================  =========================================
+
+The spread with the SRAM clock pins comes from the flow's final clock report
+on that layout. The SRAM clock pins are among the earliest sinks, and each
+arrives 0.12 to 0.31 ns before the earliest register that takes its read
+data, which is what the SRAM read path needs (see below).
+
 SRAM timing
 -----------
 
@@ -316,44 +455,71 @@ left for the wire and the macro's clock lateness   about 1.1
 =================================================  ==========
 
 The macro's clock must therefore not arrive later than that register's, and
-the register is placed within a short wire of the pins.
+the register is placed within a short wire of the pins. The timing of the
+synthesized netlist put the clock to output at 5.515 ns and left 1.33 ns
+with ideal clocks (run record "First synthesis of hhe"). After routing, with
+the wrapper strips and the early SRAM clocks, the read itself had +0.565 ns
+at sign-off in route 2 of the run record "Second routing of hhe, with the
+hold ECO". After the ECO of that record the worst path of the block starts
+at the read register of ``u_rate_n`` and runs about 1 mm into band A, at
++0.286 ns.
 
 The macros' address and data inputs need about 1.0 ns of hold at the slow
 corner and 0.4 ns at the fast corner (Liberty, low slews). Delay cells sized
 for the fast corner alone leave the slow corner about 0.15 ns short, so hold
-is repaired with both corners loaded at once. The cell budget above holds one
-delay cell per driven macro input. If that proves too many, the macros can be
-clocked a little earlier within the 0.6 ns skew limit instead.
+is repaired with both corners loaded at once, with a margin of 0.1 ns for
+the wires still to come. The routed wires still took most of that margin, so
+a hold ECO on the routed database repairs hold again to 0.05 ns on extracted
+wires and routes only the changed nets. Hold repair added far more cells
+than the 650 to 960 of the estimate: 2,612 buffers after the tree and 177 at
+global routing (run record "First routing of hhe"), and 344 in the ECO (run
+record "Second routing of hhe, with the hold ECO").
 
 Power grid
 ==========
 
-The grid uses Metal1, Metal5 and TopMetal1, and the chip feeds it from its
-TopMetal2:
+The plan asked for a grid on Metal1, Metal5 and TopMetal1: Metal1 rails
+along the placement rows, Metal5 stripes across both bands and over every
+macro, and vertical TopMetal1 stripes over the whole core joined to both by
+via stacks. Metal5 runs in the same direction as the Metal1 rails, and with
+Metal5 stripes in the core grid the grid builder left the rails near each
+stripe unjoined. The grid as built therefore uses Metal5 over the SRAMs
+only:
 
-* Metal1 rails along the placement rows.
-* Metal5 stripes across both bands and over every macro. Over a macro they
-  cross its Metal4 supply pins and join them. The macros block Metal1 to
-  Metal4 only, so Metal5 is free above them.
-* TopMetal1 stripes, vertical, over the whole core. They join the Metal1
-  rails and the Metal5 stripes by via stacks where they cross, and they are
-  the macro's supply pins.
-* The chip's TopMetal2, horizontal, which feeds the TopMetal1 pins. In
-  ``hhe_pair`` its own TopMetal2 stripes take that part and are fed at the
-  points where the chip would feed them.
+===============  ===========  ===========  =============================================
+layer            width (um)   pitch (um)   joins
+===============  ===========  ===========  =============================================
+Metal1           0.44         row          rails, joined straight to TopMetal1
+Metal5           1.64         16.8         over each SRAM only, to its Metal4 supply pins
+TopMetal1        2.2          75.6         vertical, over the whole core, the block's pins
+===============  ===========  ===========  =============================================
+
+The TopMetal1 stripes start 13.6 um in from the core edge. The chip's
+TopMetal2, horizontal, feeds the TopMetal1 pins. In ``hhe_pair`` its own
+TopMetal2 stripes take that part and are fed at the points where the chip
+would feed them (the hhe integration notes give the details).
 
 Static IR drop is limited to 3% per rail from the chip's supply to the cells.
 The drops of the levels add, so the limit is shared out: 2.5% in ``hhe``,
 from its TopMetal1 pins down, and 0.5% in ``hhe_pair``'s TopMetal2, which is
-what the chip's own grid may use.
+what the chip's own grid may use. ``hhe`` measured 0.065% (0.78 mV) at a
+workload power of 54.6 mW (run record "First whole sign-off of hhe").
 
 Scan and modes
 ==============
 
-Every register is a scan flop. The 4,700 flops or so (estimate) form eight
-chains of about 590, on ``scan_in[7:0]`` and ``scan_out[7:0]``, stitched in
-placement order after global placement. Where a chain passes from
-``clk_fabric`` registers to ``clk_core`` registers it gets a lockup latch.
+Every register is a scan flop. The plan had about 4,700 flops (estimate) in
+eight chains of about 590. As built, the 11,131 registers form eight chains
+of about 1,391, on ``scan_in[7:0]`` and ``scan_out[7:0]``. Every flop is
+swapped for its scan twin after the floorplan, and the chains are stitched
+in placement order after global placement. Where a chain passes from
+``clk_fabric`` registers to ``clk_core`` registers it gets a lockup latch
+(``sg13g2_dllrq_1``), open while the fabric clock is low. The 96 fabric
+registers (run record "First placement of hhe") sit at the heads of chains
+2, 3 and 4 (run record "Second routing of hhe, with the hold ECO"). Every chain's input
+has a ``sg13g2_buf_2`` next to its port, kept from repair, because the
+netlist leaves ``scan_in`` unread and repair had removed such buffers.
+
 ``scan_en`` drives the scan multiplexers and the clock gates' test enables.
 ``scan_mode`` holds every internal clear inactive in shift and in capture,
 so a pattern can't clear the core.
@@ -365,15 +531,18 @@ mode       clocks                                           ports
 ``shift``  both 40 ns (25 MHz)                              every port at half the period
 =========  ===============================================  ===============================================
 
+The shift mode closes with +15.09 ns of setup slack (run record "First
+whole sign-off of hhe").
+
 Throughput
 ==========
 
-A step must finish within 1,100 cycles, counted from the strobe at
-``ring_in_step`` to the last V write. Elimination rounds last 10 cycles when
-every slot's parent is the previous compartment (or the slot is a root), and
-16 cycles when any slot updates its parent through the solve memories.
-Back-substitution runs rounds of 8 cycles. The pipeline fills below are
-estimates.
+A step must finish within 1,100 cycles with three gate pipelines and within
+1,250 cycles with two, counted from the strobe at ``ring_in_step`` to the
+last V write. Elimination rounds last 10 cycles when every slot's parent is
+the previous compartment (or the slot is a root), and 16 cycles when any
+slot updates its parent through the solve memories. Back-substitution runs
+rounds of 8 cycles. The pipeline fills below are estimates.
 
 =========================  =====================  =====================  =====================  =====================
 phase                      3 pipelines, chains    3 pipelines, stars     2 pipelines, chains    2 pipelines, stars
@@ -382,7 +551,7 @@ start                      4                      4                      4      
 cell update                256 + 24               256 + 24               384 + 24               384 + 24
 elimination                32 x 10 + 10           30 x 16 + 2 x 10 + 10  32 x 10 + 10           30 x 16 + 2 x 10 + 10
 back-substitution          32 x 8 + 12            32 x 8 + 12            32 x 8 + 12            32 x 8 + 12
-total                      882                    1,062                  1,010                  1,190
+total (estimate)           882                    1,062                  1,010                  1,190
 limit                      1,100                  1,100                  1,250                  1,250
 =========================  =====================  =====================  =====================  =====================
 
@@ -390,28 +559,41 @@ In a star every compartment from local index 31 down to 2 updates the root
 through memory, so those 30 rounds run 16 cycles. Index 1 always has the
 previous compartment as its parent, and index 0 is the root, so their rounds
 run 10 cycles in any tree. The star is therefore the longest step of any
-topology, and it leaves 38 cycles of the 1,100. Note that the difference
-between the two cases, 180 cycles, is fixed by the round counts and does not
-depend on the pipeline fills. The testbench's sustained workload run
-reports the longest step it sees, and that figure replaces these.
+topology. Note that the difference between chains and stars, 180 cycles, is
+fixed by the round counts and does not depend on the pipeline fills.
+
+The build with two pipelines measures 15 cycles more than the estimate:
+
+=======================  =====================
+testbench run            step (cycles)
+=======================  =====================
+``chains``               1,025
+``stars``, ``mixed``     1,205
+limit, two pipelines     1,250
+=======================  =====================
+
+The longest step, 1,205 cycles, is the figure of the first whole sign-off
+(run record "First whole sign-off of hhe"), and the chain figure comes from
+the testbench on the same RTL. The star step leaves 45 cycles of the 1,250.
+The sign-off goal still holds the 1,100 of three pipelines, so it stays open
+(hhe design review, SR-7).
 
 Risks
 =====
 
 * The elimination loop (reciprocal, multiply, subtract and back to the
   parent's d) must close in 10 cycles at 7.272 ns. A longer loop lengthens
-  every chain round and eats the star's 38 spare cycles.
-* The SRAM read path leaves about 1.1 ns for the wire and the macro's clock
-  lateness (estimate). A macro clock that arrives late costs this margin
-  directly.
-* Hold into the macros must be met at both corners, and the 650 to 960 delay
-  cells (estimate) sit in bands that are already crowded at the pin edges.
-* Band A is short and faces two pin rows. The gate pipelines must not crowd
-  the pins of rows 1 and 2.
-* The spine's south end runs at about 60% density (estimate) and takes all
-  136 south pins, which fit only on two layers.
+  every round and eats the star's 45 spare cycles.
+* The SRAM read registers drive about 1 mm of wire into the bands, and the
+  worst path of the block is now such a wire at +0.286 ns (run record
+  "Second routing of hhe, with the hold ECO").
+* Hold repair took over 2,700 buffers in the first routing alone, well over
+  the estimate. A later netlist may need more, and the hold ECO costs setup
+  slack (0.28 ns at sign-off in the run record "Second routing of hhe, with
+  the hold ECO").
+* The spine's south end takes all 136 south pins, which fit only on two
+  layers.
 * The insertion delay target of 2.7 ns holds only with the clock gates one
   level deep.
-* The outline rests on the cell estimate. If the first synthesis is much
-  larger, either the outline grows, which the chip pays twelve times, or the
-  design falls back to two gate pipelines.
+* The ring's pin-to-register paths rest on the ring edge strips, which no
+  recorded run has measured yet.

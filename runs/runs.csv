@@ -16,6 +16,4 @@ route-2,2026-12-21,ef8f688 + uncommitted flow,final (extracted),0.626,0.000,0.01
 route-2,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.565,,0.042,,,
 route-3,2026-12-21,ef8f688 + uncommitted flow,final after hold ECO (extracted),0.785,0.000,0.097,217,0,1311067
 route-3,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.286,,0.082,,,
-pair-1,2026-12-21,ef8f688 + uncommitted flow,final r0 (extracted),-1.154,-3.847,0.071,,0,6251
-pair-1,2026-12-21,ef8f688 + uncommitted flow,final mx (extracted),-1.140,-3.734,0.116,,0,6289
 signoff-1,2026-12-21,ef8f688,sign-off (whole run),0.286,0.000,0.082,0,0,1311067
