@@ -14,7 +14,7 @@ and the step limit is then 1,250 cycles.
 
 The chip places twelve copies in two rows of six. Ports and the register map
 are in the interface document, "hhe interface". Floorplan, clock and power
-plans are in the plan, "hhe physical and clocking plan". This document fixes the arithmetic,
+plans are in the plan, "kaposvar-hhe plan". This document fixes the arithmetic,
 the memory contents, the step schedule and the unit boundaries, because the
 RTL must be bit-exact against the Python reference model of the engine.
 
