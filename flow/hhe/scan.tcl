@@ -119,17 +119,259 @@ proc is_capture {flop} {
     return 0
 }
 
-# slices of equal count, west to east, one chain each
-set keyed {}
-foreach inst $flops {
-    lappend keyed [list {*}[$inst getLocation] $inst]
+# A flop whose clear is tied starts unknown in functional mode and keeps
+# scan_out unknown through the four-state check, so every chain ends on a
+# flop with a clear. Every register that feeds its data or its clock gate
+# must have a clear as well, or the end flop takes an unknown from an
+# uncleared pipeline once reset is released. The search stops there: the
+# reset sequencer and the bus registers have no clear, yet hold known values
+# after reset, which a deeper search can't tell.
+proc has_clear {flop} {
+    lassign [source_of [[$flop findITerm RESET_B] getNet]] kind driver inversions
+    return [expr {$kind eq "inst" && ![string match sg13g2_tie* [[$driver getMaster] getName]]}]
 }
-set by_x [lsort -integer -index 0 $keyed]
-set total [llength $by_x]
+
+proc is_state {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^sg13g2_(s?dfr|dl|s?lgcp)} [$master getName]]}]
+}
+
+# registers, memories and clock gates that feed a register's data or a
+# clock gate's enable, through logic
+proc state_sources {inst} {
+    set nets {}
+    foreach pin {D GATE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        lassign [source_of [$clock getNet]] kind driver inversions
+        if {$kind eq "inst"} {
+            lappend nets [[output_iterm $driver] getNet]
+        }
+    }
+    set sources {}
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            if {[llength [$net getBTerms]] == 0} {
+                return undriven
+            }
+            continue
+        }
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            continue
+        }
+        if {[is_state $driver]} {
+            lappend sources $driver
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return [lsort -unique $sources]
+}
+
+proc fed_by_cleared {inst} {
+    set sources [state_sources $inst]
+    if {$sources eq "undriven"} {
+        return 0
+    }
+    foreach source $sources {
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_sdfr* $master]} {
+            if {![has_clear $source]} {
+                return 0
+            }
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            if {![fed_by_cleared $source]} {
+                return 0
+            }
+        } else {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc stays_known {flop} {
+    return [expr {[has_clear $flop] && [fed_by_cleared $flop]}]
+}
+
+# port pins and distances
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+    lassign $point px py
+    lassign [$inst getLocation] x y
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc by_distance {flops point} {
+    set keyed [lmap inst $flops {list [distance $inst $point] $inst}]
+    return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+set fabric_clock clk_fabric
+set core_flops {}
+foreach inst $flops {
+    if {[dict get $::scan_domain $inst] ne $fabric_clock} {
+        lappend core_flops $inst
+    }
+}
+
+# chain ends, next to the scan_out pins
+# The end flop is a core flop, since the core part of a chain comes last,
+# and never a capture stage.
+set taken [dict create]
+set tails {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set tail NULL
+    set tried 0
+    foreach inst [by_distance $core_flops [pin_centre "scan_out\[$k\]"]] {
+        if {[dict exists $taken $inst] || [is_capture $inst]} {
+            continue
+        }
+        incr tried
+        if {[stays_known $inst]} {
+            set tail $inst
+            break
+        }
+    }
+    if {$tail eq "NULL"} {
+        error "scan: no flop for the end of chain $k that is known after reset"
+    }
+    dict set taken $tail 1
+    lappend tails $tail
+    puts [format "scan: chain %d ends on %s, %.0f um from its pin, %d candidates tried" $k [$tail getName] \
+              [expr {double([distance $tail [pin_centre "scan_out\[$k\]"]]) / $dbu}] $tried]
+}
+
+# slices of equal count, west to east, one chain each
+proc slices {flops taken count} {
+    set keyed {}
+    foreach inst $flops {
+        if {![dict exists $taken $inst]} {
+            lappend keyed [list {*}[$inst getLocation] $inst]
+        }
+    }
+    set by_x [lsort -integer -index 0 $keyed]
+    set total [llength $by_x]
+    set result {}
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * $total / $count}]
+        set last [expr {($k + 1) * $total / $count - 1}]
+        lappend result [lrange $by_x $first $last]
+    }
+    return $result
+}
+
+proc has_domain {slice clock} {
+    foreach entry $slice {
+        if {[dict get $::scan_domain [lindex $entry 2]] eq $clock} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# chain starts, next to the scan_in pins
+# A chain that holds fabric flops starts on one, so that it crosses the
+# clocks once, from fabric to core, where the lockup latch goes.
+set draft [slices $flops $taken $chain_count]
+set heads {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set domain [expr {[has_domain [lindex $draft $k] $fabric_clock] ? $fabric_clock : "clk_core"}]
+    set head NULL
+    foreach inst [by_distance $flops [pin_centre "scan_in\[$k\]"]] {
+        if {![dict exists $taken $inst] && [dict get $::scan_domain $inst] eq $domain} {
+            set head $inst
+            break
+        }
+    }
+    if {$head eq "NULL"} {
+        error "scan: no $domain flop for the start of chain $k"
+    }
+    dict set taken $head 1
+    lappend heads $head
+    puts [format "scan: chain %d starts on %s, %.0f um from its pin" $k [$head getName] \
+              [expr {double([distance $head [pin_centre "scan_in\[$k\]"]]) / $dbu}]]
+}
+
+# The slices move a little once the ends are out. A fabric flop that lands
+# in a chain with a core head goes to the nearest chain with a fabric head,
+# in exchange for that chain's core flop closest to it.
+set sliced [slices $flops $taken $chain_count]
+set fabric_chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    if {[dict get $::scan_domain [lindex $heads $k]] eq $fabric_clock} {
+        lappend fabric_chains $k
+    }
+}
+set exchanges 0
+for {set k 0} {$k < $chain_count} {incr k} {
+    if {[lsearch -exact $fabric_chains $k] >= 0} {
+        continue
+    }
+    set index 0
+    foreach entry [lindex $sliced $k] {
+        set inst [lindex $entry 2]
+        if {[dict get $::scan_domain $inst] eq $fabric_clock} {
+            if {[llength $fabric_chains] == 0} {
+                error "scan: fabric flops but no chain that starts on one"
+            }
+            set target [lindex [lsort -integer -index 0 [lmap j $fabric_chains {
+                list [expr {abs($j - $k)}] $j}]] 0 1]
+            lassign $entry x y
+            set best -1
+            set best_gap 0
+            set position 0
+            foreach other [lindex $sliced $target] {
+                lassign $other ox oy candidate
+                set gap [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {[dict get $::scan_domain $candidate] ne $fabric_clock
+                    && ($best < 0 || $gap < $best_gap)} {
+                    set best $position
+                    set best_gap $gap
+                }
+                incr position
+            }
+            set swapped [lindex $sliced $target $best]
+            lset sliced $target $best $entry
+            lset sliced $k $index $swapped
+            incr exchanges
+        }
+        incr index
+    }
+}
+if {$exchanges > 0} {
+    puts "scan: $exchanges fabric flops moved to a chain that starts on the fabric clock"
+}
 
 # Each chain climbs the west half of its slice and comes down the east
 # half in 30 um bands, turning at every band, so both ends lie at the south.
-set ::scan_band [expr {round(30 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set ::scan_band [expr {round(30 * $dbu)}]
 proc serpentine {placed direction} {
     set keyed {}
     foreach entry $placed {
@@ -143,12 +385,9 @@ proc serpentine {placed direction} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-set fabric_clock clk_fabric
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
-    set first [expr {$k * $total / $chain_count}]
-    set last [expr {($k + 1) * $total / $chain_count - 1}]
-    set slice [lrange $by_x $first $last]
+    set slice [lindex $sliced $k]
     set half [expr {[llength $slice] / 2}]
     set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] 1] \
                       [serpentine [lrange $slice $half end] -1]]
@@ -156,28 +395,34 @@ for {set k 0} {$k < $chain_count} {incr k} {
     # fabric flops first, so that a chain crosses the clocks at most once
     set fabric {}
     set core {}
-    foreach inst $order {
+    foreach inst [concat [list [lindex $heads $k]] $order] {
         if {[dict get $::scan_domain $inst] eq $fabric_clock} {
             lappend fabric $inst
         } else {
             lappend core $inst
         }
     }
-    set order [concat $fabric $core]
-
-    set tail [expr {[llength $order] - 1}]
-    while {$tail > 0 && [is_capture [lindex $order $tail]]} {
-        incr tail -1
+    if {[llength $fabric] > 0 && [lindex $fabric 0] ne [lindex $heads $k]} {
+        error "scan: chain $k holds fabric flops but starts on the core clock"
     }
-    if {$tail < [llength $order] - 1} {
-        set keep [lindex $order $tail]
-        set order [lreplace $order $tail $tail]
-        lappend order $keep
-    }
+    set order [concat $fabric $core [list [lindex $tails $k]]]
     lappend chains [list $order [llength $fabric]]
 }
 
 # stitching
+
+# port buffers go just inside the die at their pin
+proc place_at_pin {inst name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    lassign [pin_centre $name] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set lockup [$db findMaster sg13g2_dllrq_1]
 set tie_high [$db findMaster sg13g2_tiehi]
 set lockups 0
@@ -202,10 +447,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block "scan_in_${k}_buffered"]
         [$buffer findITerm X] connect $net
-        set pin [$port getBBox]
-        $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-        $buffer setPlacementStatus PLACED
     }
+    place_at_pin $buffer "scan_in\[$k\]"
     $buffer setDoNotTouch 1
 
     set index 0
@@ -256,6 +499,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         lappend orphans [$buffer_input getNet]
         $buffer_input disconnect
         $buffer_input connect $net
+        place_at_pin [$port_driver getInst] "scan_out\[$k\]"
     } else {
         if {$port_driver ne "NULL"} {
             set tie [$port_driver getInst]
@@ -267,9 +511,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_${k}_buffer"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port_net
-        lassign [[lindex $order end] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        place_at_pin $buffer "scan_out\[$k\]"
     }
     puts "scan: chain $k has [llength $order] flops, $fabric_count on $fabric_clock"
 }
