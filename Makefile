@@ -77,7 +77,7 @@ model:
 SIGNOFF ?= signoff
 
 front:
-	$(SIGNOFF) run signoff/hhe.toml --only lock,design,bench --out build/signoff/hhe.ci
+	$(SIGNOFF) run signoff/hhe.toml --only lock,design,bench,coverage --out build/signoff/hhe.ci
 
 mutants:
 	$(SIGNOFF) run signoff/hhe.toml --only mutants --out build/signoff/hhe.mutants
