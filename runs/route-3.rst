@@ -9,7 +9,7 @@ before. Floorplan, settings and hooks are those of the second routing, apart
 from the scan stitching and one more final report. It ran on 2026-12-21 with
 8 threads: synthesis took 29 s, the flow through the hold ECO and the GDS
 240 s, and the three timing views 90 s. In the table of runs it is
-``route-4``, because ``route-3`` is the last run of the second routing.
+``route-3``; the hold ECO of the second routing is ``route-2-eco``.
 
 Scan chain ends
 ===============

@@ -14,11 +14,12 @@ pair-1,2026-12-21,ef8f688 + uncommitted flow,final mx (extracted),-1.140,-3.734,
 route-1,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.639,,0.050,,,
 route-2,2026-12-21,ef8f688 + uncommitted flow,final (extracted),0.626,0.000,0.014,249,0,1312283
 route-2,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.565,,0.042,,,
-route-3,2026-12-21,ef8f688 + uncommitted flow,final after hold ECO (extracted),0.785,0.000,0.097,217,0,1311067
-route-3,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.286,,0.082,,,
+route-2-eco,2026-12-21,ef8f688 + uncommitted flow,final after hold ECO (extracted),0.785,0.000,0.097,217,0,1311067
+route-2-eco,2026-12-21,ef8f688 + uncommitted flow,sign-off timing,0.286,,0.082,,,
 signoff-1,2026-12-21,ef8f688,sign-off (whole run),0.286,0.000,0.082,0,0,1311067
-route-4,2026-12-21,734b1ef + uncommitted flow,synthesis (5.963 ns aim),-0.02,,,,,1044358
-route-4,2026-12-21,734b1ef + uncommitted flow,global placement,-1.918,-187.307,-0.680,0.096,,1302064
-route-4,2026-12-21,734b1ef + uncommitted flow,global route,0.000,0.000,0.100,359,,1322658
-route-4,2026-12-21,734b1ef + uncommitted flow,final after hold ECO (extracted),0.780,0.000,0.097,359,0,1323545
-route-4,2026-12-21,734b1ef + uncommitted flow,sign-off timing,0.336,,0.081,,,
+route-3,2026-12-21,734b1ef + uncommitted flow,synthesis (5.963 ns aim),-0.02,,,,,1044358
+route-3,2026-12-21,734b1ef + uncommitted flow,global placement,-1.918,-187.307,-0.680,0.096,,1302064
+route-3,2026-12-21,734b1ef + uncommitted flow,global route,0.000,0.000,0.100,359,,1322658
+route-3,2026-12-21,734b1ef + uncommitted flow,final after hold ECO (extracted),0.780,0.000,0.097,359,0,1323545
+route-3,2026-12-21,734b1ef + uncommitted flow,sign-off timing,0.336,,0.081,,,
+signoff-2,2026-12-21,734b1ef,sign-off (whole run),0.336,0.000,0.081,0,0,1320980
