@@ -23,3 +23,5 @@ route-3,2026-12-21,734b1ef + uncommitted flow,global route,0.000,0.000,0.100,359
 route-3,2026-12-21,734b1ef + uncommitted flow,final after hold ECO (extracted),0.780,0.000,0.097,359,0,1323545
 route-3,2026-12-21,734b1ef + uncommitted flow,sign-off timing,0.336,,0.081,,,
 signoff-2,2026-12-21,734b1ef,sign-off (whole run),0.336,0.000,0.081,0,0,1320980
+pair-signoff-1,2026-12-21,734b1ef,sign-off r0 (whole run),-0.850,-7.534,0.116,,,6073
+pair-signoff-1,2026-12-21,734b1ef,sign-off mx (whole run),-0.910,,0.045,,,6060
