@@ -26,8 +26,9 @@ figure               r0            mx
 ===================  ============  ============
 setup slack, slow    -0.850 ns     -0.910 ns
 hold slack, fast     +0.116 ns     +0.045 ns
-die                  4,634.88 x 1,564.92 um
 ===================  ============  ============
+
+Both dies are 4,634.88 x 1,564.92 um.
 
 The port misses and the seam loads have one cause in the engine: its ring
 port buffers were placed far from their pins (the buffer of
