@@ -68,18 +68,18 @@ passes all 64 checks.
 Worst paths of 2b after detailed placement (ideal clocks; levels count logic
 cells without buffers and inverters):
 
-==========================  =========  ======  ===========================================================  ======
-units                       endpoints  worst   path                                                         levels
-==========================  =========  ======  ===========================================================  ======
-``u_seq`` to ``u_state_vm``  18         -1.940  ``cell_pipe[20]`` to ``b_din_q[24]``                         1
-``u_hines``                 10         -1.032  ``back_neuron[14][2]`` to ``check_vold[6]``                  3
-``u_hines`` to ``u_solve_diag``  7     -1.012  ``diag_b_en`` to ``b_bm_q[0]``                               2
-``u_solve_diag`` to ``u_hines``  24    -0.790  ``a_rdata[3]`` to ``d_final[1]``                             20
-``u_seq`` to ``u_solve_rhs``  10       -0.577  ``cell_pipe[36]`` to ``b_bm_q[31]``                          2
-``u_cond``                  10         -0.546  ``class_pipe[9][1]`` to ``el_coef[7]``                       3
-top to ``u_gate_h``         9          -0.475  ``g_gate_steer.phase_pipe[3][1]`` to ``decay_slope[16]``     19
-top to ``u_cond``           3          -0.417  ``down_gates[1][11]`` to ``u_m2_mul...product_q[23]``        14
-==========================  =========  ======  ===========================================================  ======
+===============================  =========  ======  ========================================================  ======
+units                            endpoints  worst   path                                                      levels
+===============================  =========  ======  ========================================================  ======
+``u_seq`` to ``u_state_vm``      18         -1.940  ``cell_pipe[20]`` to ``b_din_q[24]``                      1
+``u_hines``                      10         -1.032  ``back_neuron[14][2]`` to ``check_vold[6]``               3
+``u_hines`` to ``u_solve_diag``  7          -1.012  ``diag_b_en`` to ``b_bm_q[0]``                            2
+``u_solve_diag`` to ``u_hines``  24         -0.790  ``a_rdata[3]`` to ``d_final[1]``                          20
+``u_seq`` to ``u_solve_rhs``     10         -0.577  ``cell_pipe[36]`` to ``b_bm_q[31]``                       2
+``u_cond``                       10         -0.546  ``class_pipe[9][1]`` to ``el_coef[7]``                    3
+top to ``u_gate_h``              9          -0.475  ``g_gate_steer.phase_pipe[3][1]`` to ``decay_slope[16]``  19
+top to ``u_cond``                3          -0.417  ``down_gates[1][11]`` to ``u_m2_mul...product_q[23]``     14
+===============================  =========  ======  ========================================================  ======
 
 Cause
 =====
