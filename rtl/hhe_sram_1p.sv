@@ -90,8 +90,19 @@ module hhe_sram_1p (
     rdata <= dout;
   end
 
+  // checks
+  // They judge nothing until the wrapper has seen its macro clock held at a
+  // clock edge, which the reset sequence does before every core clear, and
+  // are off while the clock is held. armed starts at 0 in every simulation,
+  // four-state or from a random two-state start, since the initial statement
+  // runs after the start values are drawn. It has no load in the logic, so
+  // synthesis leaves no cell for it.
+  logic armed;
+  initial armed = 1'b0;
+  always @(posedge clk) if (hold === 1'b1) armed <= 1'b1;
+
   // one source per cycle
-  assert property (@(posedge clk) disable iff (hold !== 1'b0) $onehot0(en))
+  assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0) $onehot0(en))
     else $error("hhe_sram_1p %m: more than one source requests in one cycle (en %b)", en);
 
 endmodule

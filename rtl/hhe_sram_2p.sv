@@ -153,20 +153,31 @@ module hhe_sram_2p (
     b_rdata <= b_dout;
   end
 
+  // checks
+  // They judge nothing until the wrapper has seen its macro clock held at a
+  // clock edge, which the reset sequence does before every core clear, and
+  // are off while the clock is held. armed starts at 0 in every simulation,
+  // four-state or from a random two-state start, since the initial statement
+  // runs after the start values are drawn. It has no load in the logic, so
+  // synthesis leaves no cell for it.
+  logic armed;
+  initial armed = 1'b0;
+  always @(posedge clk) if (hold === 1'b1) armed <= 1'b1;
+
   // one source per port and cycle
-  assert property (@(posedge clk) disable iff (hold !== 1'b0) $onehot0(a_en))
+  assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0) $onehot0(a_en))
     else $error("hhe_sram_2p %m: more than one source requests port A (en %b)", a_en);
 
-  assert property (@(posedge clk) disable iff (hold !== 1'b0) $onehot0(b_en))
+  assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0) $onehot0(b_en))
     else $error("hhe_sram_2p %m: more than one source requests port B (en %b)", b_en);
 
   // The macro has no collision handling, so a read on one port and a write
   // on the other to one address in the same cycle gives undefined data.
-  assert property (@(posedge clk) disable iff (hold !== 1'b0)
+  assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0)
       !(a_ren_q && b_wen_q && a_addr_q == b_addr_q))
     else $error("hhe_sram_2p %m: port A reads and port B writes address %0d in one cycle", a_addr_q);
 
-  assert property (@(posedge clk) disable iff (hold !== 1'b0)
+  assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0)
       !(a_wen_q && b_men_q && a_addr_q == b_addr_q))
     else $error("hhe_sram_2p %m: port A writes and port B accesses address %0d in one cycle", a_addr_q);
 
