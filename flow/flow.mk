@@ -23,10 +23,12 @@ outline: $(HHE_NETLIST)
 	python3 scripts/floorplan.py --netlist $< --json flow/hhe/layout.json \
 	    --tcl flow/hhe/layout.tcl --make flow/hhe/layout.mk
 
+# A stage is redone when the content of its inputs changes, not their
+# dates, so a copy or a stamp is only rewritten when it differs.
 $(HHE_RESULTS)/1_2_yosys.v: $(HHE_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(HHE_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(HHE_RESULTS)/1_synth.odb; }
+	touch -r $< $@
 
 # The flow's constraints leave scan_en and scan_mode free, so that repair
 # also sees the shift paths: the functional SDC less their case analysis
@@ -46,8 +48,8 @@ $(HHE_FLOW_SDC): constraints/hhe_func.sdc flow/flow.mk
 
 $(HHE_RESULTS)/1_2_yosys.sdc: $(HHE_FLOW_SDC)
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(HHE_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(HHE_RESULTS)/1_synth.odb; }
+	touch -r $< $@
 
 # units of the cells that synthesis left unnamed, for the regions
 $(HHE_OBJECTS)/units.tcl: $(HHE_NETLIST) scripts/floorplan.py
@@ -59,7 +61,9 @@ $(HHE_OBJECTS)/units.tcl: $(HHE_NETLIST) scripts/floorplan.py
 define hhe_stage_inputs
 $(HHE_RESULTS)/$(1).inputs: $(2)
 	mkdir -p $$(@D)
-	rm -f $(HHE_RESULTS)/$(1).odb
+	sha256sum $(2) > $$@.new
+	cmp -s $$@.new $$@ || { mv $$@.new $$@ && rm -f $(HHE_RESULTS)/$(1).odb; }
+	rm -f $$@.new
 	touch $$@
 HHE_STAGE_INPUTS += $(HHE_RESULTS)/$(1).inputs
 endef
@@ -67,7 +71,7 @@ $(eval $(call hhe_stage_inputs,2_1_floorplan,flow/hhe/config.mk flow/hhe/layout.
     flow/hhe/tracks.tcl flow/hhe/fastroute.tcl flow/hhe/floorplan.tcl $(HHE_FLOW_SDC)))
 $(eval $(call hhe_stage_inputs,2_2_floorplan_macro,flow/hhe/macros.tcl $(HHE_OBJECTS)/units.tcl))
 $(eval $(call hhe_stage_inputs,2_4_floorplan_pdn,flow/hhe/pdn.tcl))
-$(eval $(call hhe_stage_inputs,3_3_place_gp,flow/hhe/global_place.tcl flow/hhe/scan.tcl flow/hhe/report.tcl))
+$(eval $(call hhe_stage_inputs,3_3_place_gp,flow/hhe/global_place.tcl flow/hhe/scan.tcl flow/hhe/ports.tcl flow/hhe/report.tcl))
 $(eval $(call hhe_stage_inputs,3_5_place_dp,flow/hhe/detail_place.tcl flow/hhe/report.tcl))
 $(eval $(call hhe_stage_inputs,4_1_cts,flow/hhe/cts.tcl flow/hhe/report.tcl))
 $(eval $(call hhe_stage_inputs,5_1_grt,flow/hhe/route_layers.tcl flow/hhe/global_route.tcl flow/hhe/report.tcl))

@@ -16,6 +16,11 @@ READ_REGISTER_REACH = 30.0
 REGION_MARGIN = 10.0
 REGION_STRAYS = 0.01
 REPEATERS = {"A": ("X", "Y"), "D": ("Q",)}
+# farthest a port's one cell may sit from its pin, in um
+PORT_REACH = 50.0
+# ports with no cell: the byte offset within a word, which the interface ignores
+UNREAD_PORTS = {"s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"}
+CLOCK_PORTS = {"clk_core", "clk_fabric"}
 
 
 class Report:
@@ -231,6 +236,40 @@ def check_pins(report, layout, design):
                  "clocks at the middle of the south edge")
 
 
+def check_port_cells(report, design):
+    """Every signal port but the clocks reaches exactly one cell, placed at its pin."""
+    components = design["components"]
+    cells_of = {}
+    for net, pins in design["nets"].items():
+        ports = [pin.replace("\\", "") for inst, pin in pins if inst == "PIN"]
+        for port in ports:
+            cells_of[port] = [inst for inst, pin in pins if inst != "PIN"]
+    far, shared, missing = [], [], []
+    worst = 0.0
+    for name, pin in design["pins"].items():
+        port = name.replace("\\", "")
+        if port in CLOCK_PORTS or pin is None:
+            continue
+        cells = cells_of.get(port, [])
+        if not cells:
+            if port not in UNREAD_PORTS:
+                missing.append(port)
+            continue
+        if len(cells) != 1:
+            shared.append(f"{port} ({len(cells)} cells)")
+            continue
+        cell = components[cells[0]]
+        box = pin["box"]
+        reach = ((cell["x"] - (box[0] + box[2]) / 2) ** 2 + (cell["y"] - (box[1] + box[3]) / 2) ** 2) ** 0.5
+        worst = max(worst, reach)
+        if reach > PORT_REACH:
+            far.append(f"{port} {reach:.0f} um")
+    report.check(not missing, f"every read or driven port has a cell ({missing[:4]})")
+    report.check(not shared, f"each port reaches exactly one cell ({shared[:4]})")
+    report.check(not far, f"each port's cell within {PORT_REACH:.0f} um of its pin, worst {worst:.0f} um "
+                          f"({len(far)} farther: {far[:4]})")
+
+
 def check_chains(report, design, count):
     components = design["components"]
     loads = {}
@@ -319,6 +358,7 @@ def main():
     check_regions(report, layout, design)
     check_read_registers(report, layout, design)
     check_pins(report, layout, design)
+    check_port_cells(report, design)
     check_chains(report, design, args.chains)
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0

@@ -1,5 +1,6 @@
 # after global placement: scan chains, reports, then the regions go
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] report.tcl]
 report_placement 3_3_place_gp
 
