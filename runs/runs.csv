@@ -25,3 +25,7 @@ route-3,2026-12-21,734b1ef + uncommitted flow,sign-off timing,0.336,,0.081,,,
 signoff-2,2026-12-21,734b1ef,sign-off (whole run),0.336,0.000,0.081,0,0,1320980
 pair-signoff-1,2026-12-21,734b1ef,sign-off r0 (whole run),-0.850,-7.534,0.116,,,6073
 pair-signoff-1,2026-12-21,734b1ef,sign-off mx (whole run),-0.910,,0.045,,,6060
+route-4,2026-12-21,513764b,global placement,-1.918,-187.307,-0.680,0.096,,1299498
+route-4,2026-12-21,513764b,global route,0.000,0.000,0.100,219,,1315216
+route-4,2026-12-21,513764b,final after hold ECO (extracted),0.689,0.000,0.098,219,0,1316546
+route-4,2026-12-21,513764b,sign-off timing,0.324,,0.073,,,
