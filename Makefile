@@ -37,6 +37,7 @@ include flow/pair.mk
 
 # the project's own checks, for what sign-off does not judge
 include checks/checks.mk
+include flow/handoff.mk
 
 help:
 	@echo "targets: bench synth synth-pair synth-units place equiv early ci signoff views-sdc"

@@ -105,22 +105,27 @@ check-flat: $(FLAT_BLOCK_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_fast) $(FLAT_P
 	echo "result: $(FLAT_VARIANT), $$(sed -n 's/^result: //p' $(FLAT_WORK)/slow.log); $$(sed -n 's/^result: //p' $(FLAT_WORK)/fast.log)"; \
 	exit $$status
 
-# the block's Liberty views against its own timing, corner by corner
+# the block's Liberty views against its own timing, and their ring_in_*
+# loads, corner by corner
+# Pointed at a hand-off folder (HHE_VIEWS=build/handoff), the check reads the
+# released views, netlist, SPEF and functional constraints.
 LIBERTY_VIEW_slow ?= $(HHE_VIEWS)/hhe_slow.lib
 LIBERTY_VIEW_typ ?= $(HHE_VIEWS)/hhe_typ.lib
 LIBERTY_VIEW_fast ?= $(HHE_VIEWS)/hhe_fast.lib
+LIBERTY_NETLIST ?= $(or $(wildcard $(HHE_VIEWS)/hhe.v),$(BLOCK_NETLIST))
+LIBERTY_SDC ?= $(or $(wildcard $(HHE_VIEWS)/hhe_func.sdc),constraints/hhe_func.sdc)
 LIBERTY_WORK = $(CHECKS_WORK)/liberty
 
-arcs_session = BLOCK_LIBERTY="$(LIBERTY_$(1))" BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_$(1)) \
-    ARCS_SOURCE=$(2) ARCS_VIEW=$(LIBERTY_VIEW_$(1)) ARCS_SDC=constraints/hhe_func.sdc \
+arcs_session = BLOCK_LIBERTY="$(LIBERTY_$(1))" BLOCK_NETLIST=$(LIBERTY_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF_$(1)) \
+    ARCS_SOURCE=$(2) ARCS_VIEW=$(LIBERTY_VIEW_$(1)) ARCS_SDC=$(LIBERTY_SDC) \
     ARCS_OUT=$(LIBERTY_WORK)/$(2)_$(1).txt \
     $(run_sta) checks/liberty.tcl > $(LIBERTY_WORK)/$(2)_$(1).log 2>&1 \
     || { grep -v '^Warning' $(LIBERTY_WORK)/$(2)_$(1).log | tail -5; false; }
 compare_arcs = python3 checks/compare_arcs.py $(1) $(LIBERTY_WORK)/view_$(1).txt $(LIBERTY_WORK)/netlist_$(1).txt \
-    > $(LIBERTY_WORK)/compare_$(1).txt
+    --liberty $(LIBERTY_VIEW_$(1)) > $(LIBERTY_WORK)/compare_$(1).txt
 
-check-liberty: $(BLOCK_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_typ) $(BLOCK_SPEF_fast) \
-               $(LIBERTY_VIEW_slow) $(LIBERTY_VIEW_typ) $(LIBERTY_VIEW_fast)
+check-liberty: $(LIBERTY_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_typ) $(BLOCK_SPEF_fast) \
+               $(LIBERTY_VIEW_slow) $(LIBERTY_VIEW_typ) $(LIBERTY_VIEW_fast) $(LIBERTY_SDC)
 	@mkdir -p $(LIBERTY_WORK)
 	@status=0; \
 	for corner in slow typ fast; do rm -f $(LIBERTY_WORK)/*_$$corner.txt; done; \
@@ -147,12 +152,20 @@ check-clocks: $(BLOCK_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_fast)
 	exit $$status
 
 # ring pins of the hand-off view, and where the pair abuts them
+# Pointed at a hand-off folder, the check also holds its pin order to its LEF.
 PINS_VIEW ?= $(if $(wildcard $(HHE_VIEWS)/hhe.lef),$(HHE_VIEWS)/hhe.lef,$(HHE_FINAL_DEF))
+PINS_ORDER ?= $(wildcard $(HHE_VIEWS)/hhe_pins.csv)
 PAIR_DEF_r0 ?= $(PAIR_LAYOUTS)/r0/6_final.def
 PAIR_DEF_mx ?= $(PAIR_LAYOUTS)/mx/6_final.def
 
-check-pins: $(PINS_VIEW) $(PAIR_DEF_r0) $(PAIR_DEF_mx) checks/pins.py
-	python3 checks/pins.py $(PINS_VIEW) --pair r0=$(PAIR_DEF_r0) mx=$(PAIR_DEF_mx)
+# The layouts are read as they are. As prerequisites, the DEFs would be
+# written again from their databases whenever the export script is newer.
+check-pins: checks/pins.py
+	@for file in $(PINS_VIEW) $(PINS_ORDER) $(PAIR_DEF_r0) $(PAIR_DEF_mx); do \
+	    test -s $$file || { echo "result: $$file is missing"; exit 1; }; \
+	done
+	python3 checks/pins.py $(PINS_VIEW) --pair r0=$(PAIR_DEF_r0) mx=$(PAIR_DEF_mx) \
+	    $(if $(PINS_ORDER),--pin-order $(PINS_ORDER))
 
 # Utilization, outline and cell count. The synthesized netlist is read as
 # it is, never rebuilt from here.

@@ -2,8 +2,10 @@
 """Ring pins of hhe from its hand-off LEF or DEF, and their meeting in hhe_pair."""
 
 import argparse
+import csv
 import re
 import sys
+from collections import Counter
 
 TOLERANCE = 0.0005
 RING_BITS = [f"data[{bit}]" for bit in range(40)] + ["valid", "step"]
@@ -120,10 +122,40 @@ def check_pair(path, height, pins):
     return failures, placed["u_hhe0"][2]
 
 
+def edge_offset(rect, width, height):
+    left, bottom, right, top = rect
+    if abs(left) <= TOLERANCE:
+        return "west", (bottom + top) / 2
+    if abs(right - width) <= TOLERANCE:
+        return "east", (bottom + top) / 2
+    if abs(bottom) <= TOLERANCE:
+        return "south", (left + right) / 2
+    if abs(top - height) <= TOLERANCE:
+        return "north", (left + right) / 2
+    return "area", (left + right) / 2 if top - bottom >= right - left else (bottom + top) / 2
+
+
+def check_pin_order(path, width, height, pins):
+    """The released pin order must list every pin shape of the view, and nothing else."""
+    view = Counter()
+    for name, shapes in pins.items():
+        for layer, rect in shapes:
+            edge, offset = edge_offset(rect, width, height)
+            view[(name, edge, f"{offset:.3f}", layer)] += 1
+    listed = Counter((row["pin"], row["edge"], f"{float(row['offset_um']):.3f}", row["layer"])
+                     for row in csv.DictReader(open(path)))
+    failures = [f"pin order: {name} {edge} {offset} {layer} is not in the view"
+                for name, edge, offset, layer in sorted(listed - view)]
+    failures += [f"pin order: {name} {edge} {offset} {layer} is missing"
+                 for name, edge, offset, layer in sorted(view - listed)]
+    return failures, sum(listed.values())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view", help="the block's LEF or DEF")
     parser.add_argument("--pair", nargs="*", default=[], metavar="VARIANT=DEF")
+    parser.add_argument("--pin-order", help="the released pin order (CSV), held to the LEF")
     args = parser.parse_args()
 
     if args.view.endswith(".lef"):
@@ -133,6 +165,13 @@ def main():
     failures, worst = check_block(width, height, pins)
     print(f"hhe ({args.view}): {width:.2f} x {height:.2f} um, 42 ring pin pairs, "
           f"largest offset difference {worst:.4f} um")
+
+    if args.pin_order:
+        if not args.view.endswith(".lef"):
+            sys.exit("pins: the pin order is held to the LEF, which the view is not")
+        order_failures, rows = check_pin_order(args.pin_order, width, height, pins)
+        failures += order_failures
+        print(f"pin order ({args.pin_order}): {rows} rows, {len(order_failures)} off the view")
 
     met = []
     for entry in args.pair:

@@ -2,261 +2,336 @@
 hhe integration notes
 =====================
 
-The chip uses twelve identical copies of the hard macro ``hhe`` in two rows
-of six. Each copy is 2,301.6 x 1,534.68 um. Every copy connects to its ring
-neighbours by abutment, takes both clocks and both resets at the centre of
-its south edge, and has its own AXI4-Lite slave port. The engine and the
-ports are described in the engine specification and in the hhe interface.
-The outline and the reasons behind it are in the kaposvar-hhe plan, sections
-Floorplan and What the first synthesis changed.
+The chip places twelve copies of the hard macro ``hhe`` in two rows of six.
+Each copy is 2,301.6 x 1,534.68 um. It passes the event ring to its east
+neighbour by abutment, takes both clocks and both resets near the centre of
+its south edge, and has its own AXI4-Lite slave port. The engine is described
+in the kaposvar-hhe engine specification and its ports, registers and resets
+in the hhe interface. How the outline and pins came about is in the
+kaposvar-hhe plan, sections Floorplan and Pins.
+
+Every measured figure below names the run it comes from, by its name in the
+table of runs of the repository (for example ``signoff-2``, the second
+whole sign-off run of ``hhe``). The engine and the pair are being laid out
+again, and the figures will then be replaced by those of the release run.
+Figures that rest on the typical corner alone, such as power and IR drop,
+are marked (estimate).
 
 Placing the copies
 ==================
 
 The lower row is placed at R0 and the upper row at MX, mirrored about the x
-axis. The north edge of the macro has no pins, so the two rows sit with their
-north edges facing each other and their pin edges facing outwards. Within a
-row the copies abut east to west with no gap, so each copy's east edge lies on
-the next copy's west edge.
+axis. Within a row the copies abut with no gap: the east edge of each copy
+lies on the west edge of the next, and every ``ring_out_*`` pin touches the
+matching ``ring_in_*`` pin edge to edge. The north edge of the macro has no
+pins, so the two rows face each other with their pinless edges and turn their
+pin edges outwards.
 
-The ring is the only connection across the seam. Its pins are on Metal3 near
-the mid-height of band B, and each ``ring_out_*`` pin on the east edge has the
-same y offset as the matching ``ring_in_*`` pin on the west edge:
+Ring pins are 1 x 0.2 um on Metal3, 1.68 um apart, from data bit 0 to bit 39,
+then valid, then step. Each ``ring_out_*`` pin has exactly the y offset of
+its ``ring_in_*`` pin:
 
-==============================================================  ====  =================================
-pins                                                            edge  order at R0, from south to north
-==============================================================  ====  =================================
-``ring_in_data[39:0]``, ``ring_in_valid``, ``ring_in_step``     west  data bit 0 to bit 39, valid, step
-``ring_out_data[39:0]``, ``ring_out_valid``, ``ring_out_step``  east  the same offsets and order
-==============================================================  ====  =================================
+==============================================  =====  ======================  =============================
+pins                                            edge   offset at R0 (um)       offset at MX (um)
+==============================================  =====  ======================  =============================
+``ring_in_data[39:0]``, ``_valid``, ``_step``   west   506.94 to 575.82        1,027.74 to 958.86
+``ring_out_data[39:0]``, ``_valid``, ``_step``  east   506.94 to 575.82        1,027.74 to 958.86
+clocks, resets, AXI4-Lite and scan (136 pins)   south  x = 1,012.8 to 1,272.0  the same x, on the north edge
+==============================================  =====  ======================  =============================
 
-At R0 the pins run every 1.68 um from 506.94 um (``ring_*_data[0]``) to
-575.82 um (``ring_*_step``) above the die's south edge. At MX the order runs
-from north to south, and since both copies of a row have the same
-orientation their pins still meet one to one. The exact offsets are in
-``ring_pins.txt`` of the hand-off.
+Offsets are pin centres above the die's south edge, or east of its west
+edge for the south pins. The south pins sit every 1.92 um and alternate
+between Metal2 and Metal4. ``clk_core`` is at x = 1,151.04 um (Metal2),
+``clk_fabric`` at 1,149.12 um (Metal4), ``rst_fabric_n`` and ``rst_core_n``
+beside them at 1,147.20 and 1,152.96 um. The pin order of the hand-off lists
+every pin with its edge, offset, layer and direction.
+
+MX changes only y. The south pins move to the north edge at the same x, the
+ring order runs from north to south, and the ring still enters on the west
+edge and leaves on the east edge. Both copies of a row have the same
+orientation, so their ring pins meet one to one in either row. The supply
+stripes keep their x. ``hhe_pair`` checks both orientations (variants
+``r0`` and ``mx``): all 42 ring pins meet and the layout checks pass
+(``pair-1``).
 
 Abutted pins touch, so the router draws no wire between them and the seam
 nets get no parasitics. ``hhe_pair`` adds a Metal3 wire of 1 um across the
-seam, inside both pins, and the chip needs the same. The engine's LEF does
+seam, inside both pins, and the chip needs the same. The macro's LEF does
 not show the gates behind its input pins, so the router's antenna repair
-can't see them either. The pair puts an antenna diode next to every engine
-input whose driver is more than 100 um away (run record "First layout of
-hhe_pair"), and the chip must do likewise.
+can't see them either. The pair places an antenna diode next to each engine
+input whose driver is more than 100 um away (16 of them in ``pair-1``), and
+the chip must do likewise.
 
-No tuning of the clock at the top level is needed for the abutted ring.
-Inside every copy the clock tree is held to at most 2.7 ns of insertion delay
-and 0.6 ns of skew, and the ring's port registers sit near the mean arrival.
-A path from one copy's output register to the next copy's input register
-therefore closes in one core cycle as long as the chip's tree delivers
-``clk_core`` to the copies' clock pins balanced. Across the seam of the pair
-this path had +0.40 ns of setup slack at the slow corner and +0.66 ns of
-hold slack at the fast corner, timed through the Liberty views (run record
-"First layout of hhe_pair"). Where the ring leaves the end of a row, the chip
-routes it with its own wires, and that wire must fit in what the Liberty
-arcs of the two ports leave of one core period. Note that those arcs hold
-the engine's clock latency (see Clocks), and that the ring outputs are still
-slow (see Open items).
+Supply
+======
 
-A packet or strobe passes each copy in three core cycles. The twelve copies
-are identical, so every copy starts with instance id 0. The host must write a
-different id into each copy's INSTANCE register before it sets run enable,
-and the id takes effect at the first accepted strobe.
+The macro's supply pins are TopMetal1 stripes, 2.2 um wide, running from
+y = 3.56 to 1,531.12 um. VSS stripes are centred at x = 18.4 + 75.6k um
+(k = 0 to 30) and VDD stripes at x = 56.2 + 75.6k um (k = 0 to 29). Inside
+the macro the signals are routed on Metal2 to Metal5 and the grid uses
+Metal1, Metal5 and TopMetal1, so the chip can cross the macro only on
+TopMetal2. The chip's TopMetal2 runs east to west and must cross and feed
+every stripe through TopVia2.
 
-The engine is built with two gate pipelines, so a step may take up to 1,250
-core cycles (9.09 us). The longest measured step is 1,205 cycles (run
-record "First whole sign-off of hhe"). A strobe that arrives during a step
-is passed on but ignored and sets the overrun bit, so strobes must come at
-least a step apart.
+``hhe_pair`` shows such a grid. Its TopMetal2 stripes are 5 um wide, in VSS
+and VDD pairs 2 um apart, with VSS centred at y = 3.5 + 18.685k um and VDD
+at 10.5 + 18.685k um (k = 0 to 83) in the pair's own coordinates. Every
+stripe is fed at both ends, where it leaves the row, at x = 2.5 and
+4,632.38 um: 336 feed points.
+
+Static IR drop is limited to 3% per rail from the chip's supply to the cells,
+and the limit is shared between the levels:
+
+=============================  =====  ==========================  ===================  ================
+level                          share  worst drop                  power                run
+=============================  =====  ==========================  ===================  ================
+``hhe``, TopMetal1 pins down   2.5%   0.083% VDD, 0.073% VSS      55.7 mW, workload    ``signoff-2``
+                                      (estimate)                  at typical
+chip TopMetal2, as in the      0.5%   0.35% VDD, 0.32% VSS        120 mW per engine    ``pair-1``
+pair                                  (estimate)                  (estimate)
+=============================  =====  ==========================  ===================  ================
+
+The pair's drop scales with the engines' power and reaches its 0.5% at about
+170 mW per engine (estimate). Its stripes span two engines between feeds. A
+row of six fed only at its ends spans three times as far, which no run has
+checked, so the chip's TopMetal2 needs a feed at least every two copies or a
+lower resistance.
 
 Clocks
 ======
 
-``clk_core`` (137.5 MHz) and ``clk_fabric`` (68.75 MHz) both enter at the
-centre of the south edge. ``clk_fabric`` must be ``clk_core`` divided by two
-at the chip's clock generator, with every rising edge of ``clk_fabric`` on a
-rising edge of ``clk_core``. The macro times every path between the two
-clocks as an ordinary single-cycle path, so any other relation, or a phase
-offset between them, is not covered by its timing. Which core edges carry a
-fabric edge does not matter to the macro.
+``clk_core`` (7.272 ns) and ``clk_fabric`` (14.544 ns) enter on the south
+edge. ``clk_fabric`` must be ``clk_core`` divided by two at the chip's clock
+generator, with every rising edge of ``clk_fabric`` on a rising edge of
+``clk_core``. The macro times every path between the two clocks as a
+single-cycle path, so any other relation between them is not covered by its
+timing.
 
-The insertion delay of both trees is part of the Liberty views, which count
-latency from the macro's clock pins, so the chip's clock tree balances to
-the macros' clock pins like any other sink. The measured latencies at the
-slow corner are:
+The Liberty views count latency from the macro's clock pins, so each copy's
+insertion delay is already part of its arcs, and the chip's tree balances to
+the copies' clock pins like any other sink. Inside the macro:
 
-==============  ================  =====  ==========================================
-clock           latency (ns)      skew   run record
-==============  ================  =====  ==========================================
-``clk_core``    about 1.83        0.26   Second routing of hhe, with the hold ECO
-``clk_fabric``  0.64 to 0.67      0.03   First routing of hhe
-==============  ================  =====  ==========================================
+==============  ======  =================  ==============  ============  ===================
+clock           corner  mean arrival (ns)  range (ns)      skew (ns)     port registers (ns)
+==============  ======  =================  ==============  ============  ===================
+``clk_core``    slow    1.835              1.420 to 1.872  0.453         0.103
+``clk_core``    typ     1.174              not measured    not measured  0.076
+``clk_core``    fast    0.796              0.555 to 0.760  0.204         0.055
+``clk_fabric``  slow    0.719              0.525 to 0.537  0.012         0.006
+``clk_fabric``  typ     0.457              not measured    not measured  0.008
+``clk_fabric``  fast    0.307              0.224 to 0.233  0.009         0.010
+run                     ``signoff-2``      ``route-3``     ``route-3``   ``signoff-2``
+==============  ======  =================  ==============  ============  ===================
 
-In scan shift both clocks run at 40 ns (25 MHz).
+The mean arrival is that of the registers' clock pins. The range and skew
+also include the SRAM clock pins, which are among the earliest sinks, and
+come from our own clock check on the layout of ``route-3``, the one that
+``signoff-2`` ran on. The last column gives how far from the mean the
+furthest of the registers behind the ports lies.
 
-``hhe_pair`` shows one way to feed two copies. Each clock port drives a root
-buffer (``sg13g2_buf_16``) on the seam, which drives one leaf buffer
-(``sg13g2_buf_8``) right under each engine's clock pin. The two branches are
-about 1,150 um long and built alike. The split is placed before global
-placement and kept from the tree builder and the repairs, so that neither
-trades skew between the engines for timing. Before routing it measured
-412.9 to 413.5 ps on ``clk_core`` and 452.3 to 454.0 ps on ``clk_fabric``
-at the slow corner (run record "First layout of hhe_pair").
+The ring is the reason for the balance between neighbours. A seam path is
+launched by an output register in one copy and captured by an input register
+in the next, so no part of either copy's tree is common to both ends. The
+Liberty arcs hold each copy's own latency, and the ring port registers sit
+near the mean arrival, so two copies clocked at the same instant at their
+clock pins see almost the same latency at the seam. Whatever skew the chip's
+tree leaves between the two clock pins adds to the seam path in full. The
+seam has almost no wire, so hold at the fast corner has the least margin:
+
+==========  ==================  ==================  =================
+corner      setup margin (ns)   hold margin (ns)    run
+==========  ==================  ==================  =================
+slow        +2.76               +1.05               ``route-3``
+typ         +4.49               +0.63               ``route-3``
+fast        +5.48               +0.39               ``route-3``
+==========  ==================  ==================  =================
+
+These margins come from the Liberty arcs of each bit, with the 5% derate of
+the functional constraints on the clock-to-output arcs, the clock
+uncertainties of the functional mode (0.22 ns setup, 0.05 ns hold) and no
+skew between the clock pins. Of two neighbours, the chip's tree must
+therefore deliver ``clk_core`` to the east copy no later than the fast
+corner's hold margin after the west copy, and no earlier than the slow
+corner's setup margin before it. Balanced to a few tens of picoseconds, as
+in ``hhe_pair``, the ring then closes without any tuning. Timed flat through both copies' netlists and
+parasitics, the seam of ``hhe_pair`` closed with +3.30 ns of setup at slow and
++0.34 ns of hold at fast, in both variants (own flat check on the layouts of
+``pair-signoff-1``).
+
+``hhe_pair`` feeds its two copies from one root buffer (``sg13g2_buf_16``)
+per clock on the seam, with one leaf buffer (``sg13g2_buf_8``) under each
+copy's clock pin and branches of 1,150 um built alike. Before routing it
+measured 412.9 to 413.5 ps on ``clk_core`` and 452.3 to 454.0 ps on
+``clk_fabric`` at the slow corner (``pair-1``).
+
+Ring timing
+===========
+
+A packet or strobe passes each copy in three core cycles. The macro's own
+constraints give the ring ports 2.55 ns of input and output delay, counted
+from the mean clock arrival at its registers, and ``signoff-2`` met the
+output budget with +1.68 ns at slow (``ring_out_data[6]``). The chip sees
+the arcs of the Liberty views, which include the clock latency. At the slow
+corner, with 10 fF on each output and no input slew:
+
+=========================================  =============  ======================  ===========
+arc                                        range (ns)     worst port              run
+=========================================  =============  ======================  ===========
+``clk_core`` to ``ring_out_*``, latest     2.41 to 4.36   ``ring_out_data[6]``    ``route-3``
+``clk_core`` to ``ring_out_*``, earliest   2.40 to 4.08   ``ring_out_data[6]``    ``route-3``
+``ring_in_*`` setup                        -0.96 to 1.01  ``ring_in_data[30]``    ``route-3``
+``ring_in_*`` hold                         -0.28 to 1.27  ``ring_in_data[14]``    ``route-3``
+=========================================  =============  ======================  ===========
+
+The output arcs are timed into 10 fF, so each ``ring_in_*`` pin may present
+at most 10 fF to its neighbour. Our Liberty check holds every view to that.
+
+Where the ring leaves the east end of a row, the chip routes it to the next
+copy with its own wires and buffers. That path must fit in what the arcs
+leave of one core period, the setup margin of the table in Clocks (2.76 ns
+at slow for the worst bit in ``route-3``), less the skew of the chip's tree
+between the two copies. If it does not fit, the chip needs a register stage
+of its own there.
+
+The copies are identical, so every copy starts with instance id 0. The host
+must write a different id into each copy's INSTANCE register before it sets
+run enable (hhe interface, section Registers).
 
 Resets
 ======
 
 ``rst_core_n`` and ``rst_fabric_n`` are synchronous and active low, on
-``clk_core`` and ``clk_fabric`` respectively, with 3.6 ns of input delay
-budgeted for the chip. Either can be asserted alone and for any length. A
-core reset of a single core cycle is enough and is never lost.
+``clk_core`` and ``clk_fabric``, with 3.6 ns of input delay budgeted for the
+chip, counted like every port budget from the mean clock arrival at the
+macro's registers. Either reset can be asserted alone and for any length,
+and a core reset of one core cycle is enough. At power-up the chip should:
 
-A core reset closes the bus port before it reaches the core. Transactions that
-were already accepted end with SLVERR, and reads return zero. The port opens
-again only once the core has left reset and has confirmed that no old request
-is pending. A fabric reset clears only the bus side, drops its transaction and
-reopens the port after the same confirmation, and the engine, its
-configuration and a running step go on untouched. The memories keep their
-contents through every reset. The outcomes and their timing are listed in the
-hhe interface, section Resets.
+1. Start both clocks, with ``scan_en`` and ``scan_mode`` low, since
+   ``scan_mode`` holds every internal clear inactive.
+2. Assert both resets, in any order.
+3. Release ``rst_core_n`` of all twelve copies in the same core cycle, and
+   ``rst_fabric_n`` in any cycle. A copy in core reset forwards nothing on
+   the ring and drops what arrives, so no strobe may enter the ring until
+   every copy has left reset.
+4. Wait for the bus ports. Each opens within 8 ``clk_fabric`` cycles once its
+   core has left reset and confirmed that no old request is pending.
+5. Write each copy's instance id, then set run enable.
 
-Power
-=====
-
-The macro's supply pins are its TopMetal1 stripes (VDD and VSS), 2.2 um
-wide at a pitch of 75.6 um, which run north to south over the whole macro.
-The chip's TopMetal2, running east to west, must cross and feed every one of
-them. Inside the macro the signals use Metal1 to Metal5 and the grid uses
-Metal5 and TopMetal1, so the chip can only route over the macro on
-TopMetal2.
-
-Static IR drop is limited to 3% per rail in total. The macro uses 2.5% of it
-below its TopMetal1 pins and measured 0.065% at a workload power of 54.6 mW
-(run record "First whole sign-off of hhe"). The other 0.5% is left for the
-chip's TopMetal2.
-
-``hhe_pair`` carries its own TopMetal2 stripes in its place: 5 um wide, in
-VSS and VDD pairs 2 um apart, at a pitch of 18.685 um over the whole height.
-The pair assumes that the chip feeds every stripe at both ends, where it
-leaves a row of engines, and it is fed at 336 such points, 2.5 um in from
-its west and east die edges. With each engine at an estimated 120 mW, its
-worst drop is 0.35% on VDD and 0.32% on VSS, and it would reach the 0.5%
-share at about 170 mW per engine (run record "First layout of hhe_pair").
-Note that the pair spans two engines between its feeds. A chip that feeds a
-row of six only at its ends has three times that span, which the pair's
-check does not cover, so its stripes need feeds at least every two copies
-or a lower resistance.
+A core reset closes the bus port first and ends every accepted transaction
+with SLVERR. A fabric reset clears only the bus side, and the engine, its
+configuration and a running step go on. The memories keep their contents
+through every reset. The outcomes are listed in the hhe interface, section
+Resets.
 
 Scan
 ====
 
-Every register of the macro is a scan flop, in eight chains:
+Every register is a scan flop, in eight chains. Each chain runs from its
+``scan_in`` pin to the ``scan_out`` pin of the same index, stitched in
+placement order, and ends on a cleared ``clk_core`` flop near its
+``scan_out`` pin. Chains 0 to 3 have their pins at the west end of the south
+pin group, with ``scan_mode`` and ``scan_en``, and chains 4 to 7 at the east
+end.
 
-==============  ===  ===================================================
-port            dir  use
-==============  ===  ===================================================
-``scan_in``     in   eight chain inputs, one per chain
-``scan_out``    out  eight chain outputs
-``scan_en``     in   shift enable, and test enable of every clock gate
-``scan_mode``   in   holds every internal clear inactive
-==============  ===  ===================================================
+=====  ======  =========================  ===============  ===========
+chain  flops   ``clk_fabric`` flops,      lockup latches   run
+               at the head
+=====  ======  =========================  ===============  ===========
+0      1,391   0                          0                ``route-3``
+1      1,391   0                          0                ``route-3``
+2      1,392   17                         1                ``route-3``
+3      1,391   61                         1                ``route-3``
+4      1,391   18                         1                ``route-3``
+5      1,392   0                          0                ``route-3``
+6      1,391   0                          0                ``route-3``
+7      1,392   0                          0                ``route-3``
+=====  ======  =========================  ===============  ===========
 
-``scan_mode`` must be high through shift and capture alike, and both
-``scan_en`` and ``scan_mode`` must be low in functional use. A chain that
-passes from ``clk_fabric`` registers to ``clk_core`` registers has a lockup
-latch there, so the tester can drive both clock pins from one shift clock.
-The 11,131 registers form eight chains of about 1,391 flops. Chains 2, 3
-and 4 begin with the 96 ``clk_fabric`` flops and hold the lockup latches.
-The exact lengths stand in the report of the scan insertion step. How the
-chip joins the chains of twelve copies is its own choice.
+A chain that holds ``clk_fabric`` flops shifts them first and passes to the
+``clk_core`` flops through one lockup latch (``sg13g2_dllrq_1``), open while
+``clk_fabric`` is low. The tester can therefore drive both clock pins from
+one shift clock, at 40 ns (25 MHz) in the shift mode. The order of the flops
+in each chain is that of the netlist, traced from ``scan_in``.
+
+``scan_en`` selects the scan inputs of every flop and is the test enable of
+every clock gate. ``scan_mode`` holds every internal clear inactive. It must
+be high through shift and capture, and both must be low in functional use.
+How the chip joins the chains of its twelve copies is its own choice.
 
 Bus port
 ========
 
-Each copy has one AXI4-Lite slave on ``clk_fabric`` with a 16-bit byte
-address and 32-bit data. It has no protection inputs, so the chip's
-``AWPROT`` and ``ARPROT`` are left unconnected. Every ``s_axi_*`` output is
-driven by a ``clk_fabric`` register. The chip has 7.3 ns of input and output
-delay against ``clk_fabric``, half its period, for its interconnect. The slave
-takes one transaction at a time, and the register map, the memory windows and
-the outcome of every meeting of requests are in the hhe interface.
+Each copy has one AXI4-Lite slave on ``clk_fabric``, with a 16-bit byte
+address and 32-bit data and no protection inputs, so the chip's ``AWPROT``
+and ``ARPROT`` stay unconnected. It takes one transaction at a time. The
+chip has 7.3 ns of input and output delay on every ``s_axi_*`` port, counted
+from the mean clock arrival at the macro's registers. The register map and
+the memory windows are in the hhe interface, sections Registers and Memory
+windows, and the outcome of every meeting of requests in its section Where
+requests meet. Each copy decodes all 16 address bits, so the chip's
+decoder gives each copy a window of 64 KiB.
 
 Hand-off
 ========
 
-``make views`` writes the hand-off into ``build/hhe/views/`` from the routed
-layout:
+``make handoff`` builds the hand-off folder (``build/handoff``) from the
+routed layout, and on a clean checkout runs the layout flow and the timing
+views first:
 
-==============================  ============================================================================
-file                            contents
-==============================  ============================================================================
-``6_final.gds``                 the complete layout, SRAM macros merged in
-``6_final.def``                 the routed layout
-``hhe.lef``                     abstract LEF, outline, pins, and obstructions on every layer up to TopMetal1
-``hhe_slow.lib``                port timing with the clock latency at slow (1.08 V, 125 C)
-``hhe_typ.lib``                 the same at typical (1.2 V, 25 C)
-``hhe_fast.lib``                the same at fast (1.32 V)
-``hhe_slow.spef`` and others    the macro's parasitics, one file per corner
-``hhe.v``                       the routed gate-level netlist with scan
-``hhe.sdc``                     the macro's functional constraints
-``ring_pins.txt``               every ring pin with its edge, offset above the south edge and layer
-==============================  ============================================================================
+============================  ========================================================================
+file                          contents
+============================  ========================================================================
+``hhe.gds``                   the layout, with the kit's SRAM macros merged
+``hhe.lef``                   abstract: outline, pins, and obstructions on every layer up to TopMetal1
+``hhe_slow.lib``              port timing with the clock latency at 1.08 V and 125 C
+``hhe_typ.lib``               the same at 1.2 V and 25 C
+``hhe_fast.lib``              the same at 1.32 V and -40 C
+``hhe_slow.spef`` and others  parasitics, one file for each corner
+``hhe.v``                     the routed gate netlist, scan included
+``hhe_pg.v``                  the same with supply pins and fill cells, for LVS at the chip
+``hhe_func.sdc``              constraints of the functional mode
+``hhe_shift.sdc``             constraints of scan shift
+``hhe_pins.csv``              every pin shape with its edge, offset, layer and direction
+``MANIFEST.txt``              each file with its commit, the run that made it and its sha256
+============================  ========================================================================
 
-Each corner's Liberty view is written by a timing session of its own that
-loads only that corner's libraries and parasitics, so no view can carry data
-of another corner. The views' constraints leave out the port driving cell,
-whose slow buffer would otherwise go into every arc. The extraction has one
-model, the nominal one, so the slow and fast SPEF are the nominal
-parasitics scaled by 1.11 and 0.89. The shift constraints stay in the
-repository (``constraints/hhe_shift.sdc``).
+Each corner's Liberty view and SPEF come from a timing session of its own,
+so that no view carries data of another corner. The constraints stand
+alone. Their port delays count from the clock's
+arrival at one named register, the one nearest the mean arrival of the
+clock's registers at all three corners, and a comment gives that register
+and the mean at each corner. The extraction rules hold one nominal model,
+so the slow and fast parasitics are the nominal ones scaled by 1.11 and
+0.89. In the pin order, supply stripes have the edge ``area`` and their
+offset is their centre east of the west edge.
 
-Checks at chip level
-====================
+``make handoff-check`` runs our own checks on the released files:
 
-These are checked before the macro is taken into the chip, by sign-off and
-by our own checks (``make own-checks``). Figures that decide something are
-kept in the run records of the repository.
-
-* The ring and AXI4-Lite arcs of each Liberty view lie within 5% or 50 ps,
-  whichever is larger, of the macro's own timing, at slow, typical and fast.
-* ``hhe_pair`` timed flat closes the ring across the seam with positive slack
-  at slow and fast, in both variants (``r0`` and ``mx``).
-* ``hhe_pair`` passes DRC and LVS across the seam in both variants.
-* The chip's clock generator produces ``clk_fabric`` from ``clk_core`` as
-  described above.
-* The chip's TopMetal2 grid stays within its 0.5% share of the IR drop.
+* the Liberty check, which holds every ring and AXI4-Lite arc of each view
+  within 5% or 50 ps, whichever is larger, of the macro's own timing on the
+  released netlist and parasitics, and every ``ring_in_*`` pin to 10 fF, at
+  all three corners
+* the pin check, which finds the ring pins on Metal3 at equal offsets in bit
+  order, finds them meeting in both variants of ``hhe_pair``, and holds the
+  pin order to the LEF
 
 Open items
 ==========
 
-``hhe`` has no passing whole sign-off yet. These items are open and matter
-to the chip:
-
-==========================  ====================================================  ===========================
-item                        state                                                 run record
-==========================  ====================================================  ===========================
-ring pins and ring outputs  ``ring_in_*`` pins carry up to 365 fF and             First layout of hhe_pair
-                            ``ring_out_*`` arcs take up to 4.81 ns, so 29 of 42
-                            seam nets are over their capacitance limit (31 with
-                            the views of the second routing). Strips that hold
-                            the ring stage registers at the pins are in the flow
-                            but not yet measured.
-pair ring port budgets      The pair's ring outputs miss by up to 1.15 ns (0.76   First layout of hhe_pair
-                            ns with the views of the second routing), because
-                            its 2.55 ns budgets count from its own clock port
-                            and take in the engines' latency.
-Metal1 pins off grid        4,096 (the report's limit) ``metal1_pin_Offgrid``     First layout of hhe_pair
-                            markers inside the engine's GDS, to be fixed in the
-                            engine.
-DRC of ``hhe``              The sixth table of the kit's extra rules did not      First whole sign-off of hhe
-                            finish, and metal density was not checked.
-LVS of ``hhe_pair``         Not run, since the pair's sign-off waits for a        First layout of hhe_pair
-                            passing sign-off of ``hhe``.
-step goal                   1,205 cycles against the goal of 1,100, inside the    First whole sign-off of hhe
-                            1,250 accepted for two gate pipelines.
-control mutants             13 of 20 caught, where the bar is 14.                 First whole sign-off of hhe
-==========================  ====================================================  ===========================
-
-Until the design is signed off, every target not yet met is listed with its
-best figure in the sign-off configuration, and the repository's README says
-so.
+============================  ====================================================  ==================
+item                          state                                                 run
+============================  ====================================================  ==================
+ring outputs and seam loads   The pair's ring outputs miss its 2.55 ns budget by    ``pair-signoff-1``
+                              up to 0.85 ns (r0) and 0.91 ns (mx), and its seam
+                              pins carry up to 552 fF (limit 300), because the
+                              engine's ring port buffers lay far from their pins.
+                              The ring edge strips (kaposvar-hhe plan, section
+                              Strips) are meant to close both.
+Metal1 pins off grid          4,096 (the report's limit) ``metal1_pin_Offgrid``     ``pair-1``
+                              markers inside the engine's GDS.
+checks of the pair            DRC, LVS, power and IR of ``hhe_pair`` were not       ``pair-signoff-1``
+                              judged.
+extra DRC rules of ``hhe``    The kit's extra rules were not run.                   ``signoff-2``
+rows back to back             No run has abutted the two rows at their north
+                              edges, and no DRC has covered it.
+============================  ====================================================  ==================
