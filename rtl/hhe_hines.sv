@@ -725,15 +725,19 @@ module hhe_hines (
   assign vm_a_bm    = '0;
 
   // checks
-  // They are off while the reset is unknown or asserted. reset_seen starts at
-  // 0 in every simulation, four-state or from a random two-state start, since
-  // the initial statement runs after the start values are drawn; so
-  // checks_on only turns on at the first edge after a real reset. Neither
-  // register has a load in the logic, so synthesis leaves no cell for them.
+  // They are off while the reset is unknown or asserted. Both registers
+  // start at 0 in every simulation, four-state or from a random two-state
+  // start, since the initial statement runs after the start values are
+  // drawn, so checks_on only turns on at the first edge after a real reset.
+  // Neither register has a load in the logic, so synthesis leaves no cell
+  // for them.
   logic reset_seen;
   logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on  = 1'b0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -154,15 +154,25 @@ module hhe_sram_2p (
   end
 
   // checks
-  // They judge nothing until the wrapper has seen its macro clock held at a
-  // clock edge, which the reset sequence does before every core clear, and
-  // are off while the clock is held. armed starts at 0 in every simulation,
-  // four-state or from a random two-state start, since the initial statement
-  // runs after the start values are drawn. It has no load in the logic, so
-  // synthesis leaves no cell for it.
+  // They judge nothing until the macro clock has been held at two clock
+  // edges in a row, and are off while it is held. A random start can hold
+  // the clock for one edge without a clear, but hold only stays for a second
+  // edge once the core clears have asserted. Both registers start at 0 in
+  // every simulation, since the initial statement runs after the start
+  // values are drawn, and have no load in the logic, so synthesis leaves no
+  // cell for them.
+  logic held;
   logic armed;
-  initial armed = 1'b0;
-  always @(posedge clk) if (hold === 1'b1) armed <= 1'b1;
+
+  initial begin
+    held  = 1'b0;
+    armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    held <= hold === 1'b1;
+    if (held && hold === 1'b1) armed <= 1'b1;
+  end
 
   // one source per port and cycle
   assert property (@(posedge clk) disable iff (armed !== 1'b1 || hold !== 1'b0) $onehot0(a_en))
