@@ -96,7 +96,8 @@ flat_session = FLAT_CORNER=$(1) FLAT_LIBERTY="$(LIBERTY_$(1))" \
     FLAT_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
     FLAT_SDC=constraints/hhe_pair_func.sdc $(run_sta) checks/flat.tcl > $(FLAT_WORK)/$(1).log 2>&1
 
-check-flat: $(FLAT_BLOCK_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_fast) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF)
+check-flat: $(FLAT_BLOCK_NETLIST) $(BLOCK_SPEF_slow) $(BLOCK_SPEF_fast) $(FLAT_PAIR_NETLIST) $(FLAT_PAIR_SPEF) \
+            constraints/hhe_pair_ports.tcl constraints/hhe_arrival.tcl
 	@mkdir -p $(FLAT_WORK)
 	@status=0; \
 	$(call flat_session,slow) || status=1; \

@@ -17,10 +17,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift selects the scan inputs of every flop and opens every clock gate
-# through its test enable, so the chains shift whatever the engine state.
-set_case_analysis 1 [get_ports scan_en]
-
 # scan_mode keeps the internal clears inactive while the chains shift, so a
 # pattern can never clear a flop on its way through.
 set_case_analysis 1 [get_ports scan_mode]
@@ -65,6 +61,9 @@ set_input_delay {*}$fabric -max $budget [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
 
 # scan ports
+# scan_en is left free here, unlike in the functional mode. Capture starts
+# one cycle after its fall, so its tree to the scan multiplexers and the
+# clock gates' test enables is timed against the same budget as the chains.
 set scan_in [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core -max $budget $scan_in
 set_input_delay {*}$core -min 0.0 $scan_in

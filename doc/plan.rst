@@ -475,6 +475,79 @@ than the 650 to 960 of the estimate: 2,612 buffers after the tree and 177 at
 global routing (run record "First routing of hhe"), and 344 in the ECO (run
 record "Second routing of hhe, with the hold ECO").
 
+Pair constraints
+----------------
+
+``hhe_pair`` has no registers of its own, so a budget counted from the mean
+clock arrival at its registers would count from the bare clock edge at its
+clock port, which no neighbour sees. In the array the pair's west and east
+ports face further engines, and its south ports face the chip's fabric,
+reset and scan logic, all clocked by the tree that clocks the engines'
+registers. Every port of the pair therefore keeps the budget of the engine
+it belongs to, counted from the clock's arrival at that engine's registers.
+That arrival is the arrival at the leaf buffer of the pair's clock split
+that drives the engine's clock pin, plus the engine's own mean insertion
+delay at the corner being timed.
+
+========================================  ==========  ==========  ===========  =================
+ports                                     engine      clock       budget (ns)  shift budget (ns)
+========================================  ==========  ==========  ===========  =================
+``ring_in_*``                             ``u_hhe0``  core        2.55         20
+``ring_out_*``                            ``u_hhe1``  core        2.55         20
+``s0_axi_*``                              ``u_hhe0``  fabric      7.3          20
+``s1_axi_*``                              ``u_hhe1``  fabric      7.3          20
+``rst_core_n``, ``rst_fabric_n``          ``u_hhe0``  their own   3.6          20
+``scan_in``, ``scan_en``, ``scan_mode``   ``u_hhe0``  core        3.636        20
+``scan_out``                              ``u_hhe1``  core        3.636        20
+========================================  ==========  ==========  ===========  =================
+
+Every minimum budget is 0. Both engines take their clocks from the split at
+nearly the same time, so the inputs that feed both count from ``u_hhe0``.
+An input's delay is its budget plus the insertion delay, and an output's is
+its budget less the insertion delay, because the neighbour captures at its
+own registers' arrival. The insertion delays come from the engine's second
+whole sign-off run:
+
+==============  =====  =====  =====
+clock (ns)      slow   typ    fast
+==============  =====  =====  =====
+``clk_core``    1.835  1.174  0.796
+``clk_fabric``  0.719  0.457  0.307
+==============  =====  =====  =====
+
+For example ``ring_in_*`` gets 2.55 + 1.835 = 4.385 ns of input delay after
+the leaf's clock at the slow corner, and ``ring_out_*`` gets 2.55 - 1.835 =
+0.715 ns of output delay for setup there and 0 - 0.796 = -0.796 ns for hold
+at the fast corner.
+
+Sign-off and the flat check time one corner in each session and take that
+corner's figures. The router has the slow and fast corners loaded together,
+and there the maximum delays take the slow figures and the minimum delays
+the fast ones. Setup is then exact at the slow corner and hold at the fast
+one, while hold at the slow corner and setup at the fast corner are off by
+the difference between the corners (1.04 ns on ``clk_core``). The router
+can't act on that, because the port nets are kept from repair and carry no
+buffer or delay cell. In the array the engines abut pin to pin, and the chip
+drives their south pins directly. Only the four inputs that both engines
+share (the resets, ``scan_en`` and ``scan_mode``) run along the south margin,
+and each gets an antenna diode beside both engine pins.
+
+The figures hold for one engine layout, and they must be written again after
+each whole sign-off run of the engine whose views the pair reads.
+``make pair-arrival`` writes them from that run's report, under the run's
+name. The flat check prints the gap between the split's arrival plus these figures and
+the engines' own mean register arrival. Some gap remains with fresh figures,
+towards a reference slightly later than the registers, for two reasons. The
+sign-off figure holds the delay of the engine's port driver, which in the
+pair is the leaf's and already counts in the split, and sign-off's own
+extraction gives a slower tree than the views' parasitics. Each figure is
+also a mean, so the engine's insertion delay carries no on-chip variation in
+the pair's port paths (5% of 1.835 ns is 0.09 ns at the slow corner).
+
+In the shift mode ``scan_en`` is left free, in the engine and in the pair.
+Capture follows its fall, so its tree to the scan multiplexers and the clock
+gates' test enables is timed with the shift budget like the chains.
+
 Power grid
 ==========
 

@@ -45,10 +45,21 @@ $(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_NETLIST) $(addprefix $(PAIR_ENGINE_VIEWS)/,h
 	cp $< $@
 	rm -f $(PAIR_RESULTS)/1_synth.odb
 
-$(PAIR_RESULTS)/1_2_yosys.sdc: constraints/hhe_pair_func.sdc
+$(PAIR_RESULTS)/1_2_yosys.sdc: constraints/hhe_pair_func.sdc constraints/hhe_pair_ports.tcl constraints/hhe_arrival.tcl
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(PAIR_RESULTS)/1_synth.odb
+
+# The pair's port budgets count from the engine's mean clock arrival, which
+# its whole sign-off run reports. They are refreshed after each such run,
+# with ENGINE_RUN set to the title of its run record.
+ENGINE_REPORT ?= build/signoff/hhe/report.json
+
+.PHONY: pair-arrival
+pair-arrival:
+	test -n "$(ENGINE_RUN)" || { echo "ENGINE_RUN must name the engine's sign-off run"; exit 1; }
+	python3 scripts/engine_arrival.py $(ENGINE_REPORT) --source "$(ENGINE_RUN)" --out constraints/hhe_arrival.tcl \
+	    --ports signoff/hhe_pair_ports.toml
 
 # A changed hook or setting removes the database of its stage, so that the
 # flow runs that stage again and every stage after it.
@@ -67,6 +78,7 @@ $(eval $(call pair_stage_inputs,2_4_floorplan_pdn,flow/hhe_pair/pdn.tcl))
 $(eval $(call pair_stage_inputs,4_1_cts,flow/hhe_pair/cts.tcl))
 $(eval $(call pair_stage_inputs,5_1_grt,flow/hhe_pair/antenna.tcl))
 $(eval $(call pair_stage_inputs,5_2_route,flow/hhe_pair/seam.tcl))
+$(eval $(call pair_stage_inputs,6_1_fill,flow/hhe_pair/ports.tcl))
 
 PAIR_FLOW_INPUTS = $(PAIR_RESULTS)/1_2_yosys.v $(PAIR_RESULTS)/1_2_yosys.sdc
 

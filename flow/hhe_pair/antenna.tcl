@@ -56,10 +56,16 @@ foreach engine {u_hhe0 u_hhe1} {
         set site [$row getSpacing]
         set name [string map {[ _ ] {}} "${engine}_[[$iterm getMTerm] getName]_diode"]
         set inst [odb::dbInst_create $block $diode $name]
-        [$inst findITerm A] connect $net
         $inst setOrient [$row getOrient]
         $inst setLocation [expr {$origin + round(($x - $origin) / double($site)) * $site}] [[$row getBBox] yMin]
         $inst setPlacementStatus PLACED
+
+        # A port net is kept from repair and then takes no new pin, so its
+        # mark is lifted while the diode is joined.
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$inst findITerm A] connect $net
+        $net setDoNotTouch $kept
         incr added
     }
 }

@@ -37,11 +37,15 @@ export PDN_TCL = $(PAIR_FLOW)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
-# Only port buffers and repeaters move, so the placer needs neither timing
-# nor routability passes.
+# Only the repeaters on the scan chains between the engines move, so the
+# placer needs neither timing nor routability passes.
 export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The ports meet the engine pins with no buffer, as in the array, and their
+# nets are kept from every repair (floorplan.tcl).
+export DONT_BUFFER_PORTS = 1
 
 # clock tree
 # The split of each clock is built before placement (clocks.tcl) and left
@@ -56,3 +60,4 @@ export POST_DETAIL_ROUTE_TCL = $(PAIR_FLOW)/seam.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(PAIR_FLOW)/ports.tcl

@@ -28,3 +28,18 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no place in the floorplan"
     }
 }
+
+# port nets
+# In the array the engines abut pin to pin and the chip drives their south
+# pins directly, so the pair adds no buffer or delay cell between a port and
+# its engine pins. The clocks are left out, since their split is built later.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {clk_core clk_fabric}} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+}
+puts "port nets kept from repair: $kept"
