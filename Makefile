@@ -95,14 +95,28 @@ early-pair: $(PAIR_NETLIST)
 placement-check:
 	$(MAKE) --no-print-directory check-floorplan
 
-# Every level from a clean build, then the whole sign-off one level at a time.
+# Every level from a clean build, then the whole sign-off one level at a
+# time, the engine first since the pair reads its report, then our own
+# checks and the hand-off. Every step runs, and the target fails at the end
+# if any did.
 signoff:
 	$(MAKE) synth synth-pair
-	$(MAKE) final pair-final
-	$(SIGNOFF) run signoff/hhe.toml --out build/signoff/hhe
-	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=r0 --out build/signoff/hhe_pair-r0
-	$(SIGNOFF) run signoff/hhe_pair.toml -D variant=mx --out build/signoff/hhe_pair-mx
-	$(MAKE) own-checks
+	$(MAKE) final views
+	$(MAKE) pair-final
+	@mkdir -p build/signoff
+	@: > build/signoff/steps.txt
+	@for step in "hhe signoff/hhe.toml" "hhe_pair-r0 signoff/hhe_pair.toml -D variant=r0" \
+	             "hhe_pair-mx signoff/hhe_pair.toml -D variant=mx"; do \
+	    set -- $$step; name=$$1; shift; \
+	    $(SIGNOFF) run "$$@" --record --out build/signoff/$$name | tee build/signoff/$$name.log; \
+	    echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
+	done
+	@$(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1; \
+	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; \
+	    echo "handoff: exit $$?" >> build/signoff/steps.txt
+	@cat build/signoff/steps.txt
+	@test $$(grep -c 'SIGNOFF PASS' build/signoff/steps.txt) = 3 && ! grep -q 'exit [1-9]' build/signoff/steps.txt
 
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once
