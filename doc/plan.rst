@@ -34,9 +34,10 @@ The pair checks what one macro can't: the ring's timing across the seam, timed
 flat, and DRC and LVS of two abutted copies. It is built in two variants,
 ``r0`` with both copies at R0 as in the lower row, and ``mx`` with both at MX
 as in the upper row. Clocks and resets are shared, and each copy keeps its own
-bus port (``s0_axi_*`` and ``s1_axi_*``). The pair adds no logic beyond port
-buffers, the clock split and the router's buffers. Its TopMetal2 stripes stand
-in for the chip's grid.
+bus port (``s0_axi_*`` and ``s1_axi_*``). The pair adds no logic beyond the
+clock split, the buffers on the scan nets between the engines and antenna
+diodes. Its ports meet the engines' pins with no buffer, as in the array.
+Its TopMetal2 stripes stand in for the chip's grid.
 
 Units
 =====
@@ -505,27 +506,29 @@ Every minimum budget is 0. Both engines take their clocks from the split at
 nearly the same time, so the inputs that feed both count from ``u_hhe0``.
 An input's delay is its budget plus the insertion delay, and an output's is
 its budget less the insertion delay, because the neighbour captures at its
-own registers' arrival. The insertion delays come from the engine's second
-whole sign-off run:
+own registers' arrival. The insertion delays come from the sign-off timing
+of the engine's fourth routing (run record "Fourth routing of hhe, with
+port cells at their pins"):
 
 ==============  =====  =====  =====
 clock (ns)      slow   typ    fast
 ==============  =====  =====  =====
-``clk_core``    1.835  1.174  0.796
-``clk_fabric``  0.719  0.457  0.307
+``clk_core``    1.676  1.074  0.725
+``clk_fabric``  0.564  0.354  0.233
 ==============  =====  =====  =====
 
-For example ``ring_in_*`` gets 2.55 + 1.835 = 4.385 ns of input delay after
-the leaf's clock at the slow corner, and ``ring_out_*`` gets 2.55 - 1.835 =
-0.715 ns of output delay for setup there and 0 - 0.796 = -0.796 ns for hold
-at the fast corner.
+For example ``ring_in_*`` gets 2.55 + 1.676 = 4.226 ns of input delay after
+the leaf's clock at the slow corner, and ``ring_out_*`` gets 2.55 - 1.676 =
+0.874 ns of output delay for setup there and 0 - 0.725 = -0.725 ns for hold
+at the fast corner. The pair's sign-off configuration holds the same
+windows at the pair's pins, written by the same step.
 
 Sign-off and the flat check time one corner in each session and take that
 corner's figures. The router has the slow and fast corners loaded together,
 and there the maximum delays take the slow figures and the minimum delays
 the fast ones. Setup is then exact at the slow corner and hold at the fast
 one, while hold at the slow corner and setup at the fast corner are off by
-the difference between the corners (1.04 ns on ``clk_core``). The router
+the difference between the corners (0.95 ns on ``clk_core``). The router
 can't act on that, because the port nets are kept from repair and carry no
 buffer or delay cell. In the array the engines abut pin to pin, and the chip
 drives their south pins directly. Only the four inputs that both engines
@@ -542,7 +545,7 @@ sign-off figure holds the delay of the engine's port driver, which in the
 pair is the leaf's and already counts in the split, and sign-off's own
 extraction gives a slower tree than the views' parasitics. Each figure is
 also a mean, so the engine's insertion delay carries no on-chip variation in
-the pair's port paths (5% of 1.835 ns is 0.09 ns at the slow corner).
+the pair's port paths (5% of 1.676 ns is 0.08 ns at the slow corner).
 
 In the shift mode ``scan_en`` is left free, in the engine and in the pair.
 Capture follows its fall, so its tree to the scan multiplexers and the clock
@@ -604,8 +607,9 @@ mode       clocks                                           ports
 ``shift``  both 40 ns (25 MHz)                              every port at half the period
 =========  ===============================================  ===============================================
 
-The shift mode closes with +15.09 ns of setup slack (run record "First
-whole sign-off of hhe").
+With ``scan_en`` timed in the shift mode, that mode closes with +4.62 ns of
+setup slack at the slow corner, on ``scan_en`` to the farthest scan enable
+pin (sign-off timing of the fourth routing).
 
 Throughput
 ==========
