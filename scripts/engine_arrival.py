@@ -37,27 +37,30 @@ def arrivals(figures):
 
 
 def port_entries(found, source):
-    """[[timing.port]] entries of the pair, counted from its clock pins at the slow corner.
+    """[[timing.port]] entries of the pair, counted from its clock pins.
 
     The pair's SDCs count each engine budget from the engines' register clock
-    arrival, so at the pair's pins an input's window is [E, E + budget] and an
-    output's [-E, budget - E], with E the engine's mean arrival at slow.
+    arrival E, which differs by corner, and sign-off holds the SDC to one
+    window at every corner. An input's window is therefore [E slow, budget +
+    E fast] and an output's [-E fast, budget - E slow].
     """
     lines = [
         "# hhe_pair port budgets at its own pins, written by scripts/engine_arrival.py",
         "# (make pair-arrival); do not edit.",
-        f"# Source: {source}. Each is the engine's budget moved by the engine's mean",
-        "# clock arrival at the slow corner, since the pair has no registers.",
+        f"# Source: {source}.",
+        "# Each is the engine's budget moved by the engine's mean clock arrival,",
+        "# since the pair has no registers, and holds at every corner.",
     ]
     for mode, budget_of in (("func", None), ("shift", SHIFT_BUDGET)):
         for names, clock, budget, direction in PAIR_PORTS:
             budget = budget if budget_of is None else budget_of
-            arrival = round(found[clock]["slow"], 3)
+            slow = round(found[clock]["slow"], 3)
+            fast = round(found[clock]["fast"], 3)
             lines += ["", "[[timing.port]]", f"name = {json.dumps(names)}", f'modes = ["{mode}"]']
             if direction in ("input", "both"):
-                lines.append(f"input_ns = [{arrival:.3f}, {arrival + budget:.3f}]")
+                lines.append(f"input_ns = [{slow:.3f}, {fast + budget:.3f}]")
             if direction in ("output", "both"):
-                lines.append(f"output_ns = [{-arrival:.3f}, {budget - arrival:.3f}]")
+                lines.append(f"output_ns = [{-fast:.3f}, {budget - slow:.3f}]")
     return "\n".join(lines) + "\n"
 
 
