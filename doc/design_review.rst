@@ -7,9 +7,9 @@ Concrete cases were worked through it step by step (area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards), only faults that could be shown with a failing
 case were kept, and the plan was then fixed. SR-1 to SR-6 are later cases,
-found against the specification, that changed the design. SR-7 to SR-11
-were found by the synthesis, layout and sign-off runs after the plan. They
-are all kept in the same form.
+found against the specification, that changed the design. SR-7 to SR-15
+were found by the synthesis, layout, simulation and sign-off runs after the
+plan. They are all kept in the same form.
 
 Names in the last column are runs of the top-level testbench unless they are
 said to be a flow step or sign-off, or are our own checks (``check-*``).
@@ -198,8 +198,8 @@ said to be a flow step or sign-off, or are our own checks (``check-*``).
        cycles, over the specification's limit of 1,100.
      - The outline is derived again from the synthesized area, and
        ``GATE_PIPES`` is 2. The step is inside the 1,250 cycles that the
-       requirement accepts for two pipelines. The goal of 1,100 stays open
-       and listed as pending.
+       requirement accepts for two pipelines, which is now also the
+       specification's goal.
      - ``stars`` (longest step), sign-off goal ``bench_max_step_cycles``
    * - SR-8
      - serious
@@ -243,9 +243,51 @@ said to be a flow step or sign-off, or are our own checks (``check-*``).
        pair missed setup. The placer had pulled the ring's input and output
        stage registers inward.
      - Strips at the west and east ring pins hold the input and output
-       stage registers during global placement. No recorded run has
-       measured the fix yet.
+       stage registers during global placement. The port buffers in front
+       of them still strayed (see SR-12).
      - Sign-off electrical and slack checks of ``hhe_pair``, ``check-flat``
+   * - SR-12
+     - serious
+     - The flow buffers every port before global placement, and the
+       timing-driven placer pulled the buffers towards their loads, up to
+       1,075 um from their pins. A ``ring_in_*`` pin then carried up to
+       366 fF of the engine's own wire, and the pair's seam nets reached
+       552 fF and 3.4 ns of slew.
+     - Each signal port's one cell is moved to its pin after global
+       placement, and it and its net to the pin are kept from repair.
+     - ``check-floorplan`` (one cell within 50 um of each port's pin),
+       ``check-liberty`` (every ``ring_in_*`` pin at most 10 fF in all three
+       views), sign-off electrical check of ``hhe_pair``
+   * - SR-13
+     - serious
+     - ``hhe_pair`` has no registers, so its budgets counted from the bare
+       clock edge. Its hold repair put about 2.6 ns of delay cells before
+       each engine scan chain, and flat timing then missed setup on
+       ``scan_in[4]`` and ``scan_in[5]`` by 0.32 ns.
+     - The pair's constraints count each engine budget from the engines'
+       register clock arrival, taken from the engine's sign-off run, and
+       the pair's port nets get no buffer or delay cell.
+     - ``check-flat`` (both variants, setup and hold at slow and fast),
+       sign-off sdc and slack checks of ``hhe_pair``
+   * - SR-14
+     - moderate
+     - The memory wrappers' and the solver's assertions were armed by
+       registers that a random start could set, so every gate-level run of
+       the pair failed at the first clock edges, before the resets had
+       acted.
+     - The checks start disarmed from an initial value, and a wrapper arms
+       only once its macro clocks have been held at two edges in a row,
+       which needs a core clear.
+     - Sign-off gatesim of ``hhe`` and ``hhe_pair`` (three random starts
+       and all ones, on both netlists)
+   * - SR-15
+     - moderate
+     - The shift mode held ``scan_en`` at 1 and the functional mode at 0, so
+       its tree was timed in neither, though capture follows its fall.
+     - The shift mode leaves ``scan_en`` free and times it with the shift
+       budget.
+     - Sign-off slack in the shift mode (``scan_en`` to the farthest scan
+       enable pin)
 
 Two concerns could not be shown as faults and stay in the plan's risks: the
 clock tree's insertion delay, which would reach 2.8 to 3 ns with two clock
