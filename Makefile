@@ -110,6 +110,7 @@ signoff:
 	    set -- $$step; name=$$1; shift; \
 	    $(SIGNOFF) run "$$@" --record --out build/signoff/$$name | tee build/signoff/$$name.log; \
 	    echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
+	    if [ $$name = hhe ]; then $(MAKE) --no-print-directory pair-arrival-check >> build/signoff/steps.txt 2>&1; fi; \
 	done
 	@$(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1; \
 	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
@@ -117,6 +118,15 @@ signoff:
 	    echo "handoff: exit $$?" >> build/signoff/steps.txt
 	@cat build/signoff/steps.txt
 	@test $$(grep -c 'SIGNOFF PASS' build/signoff/steps.txt) = 3 && ! grep -q 'exit [1-9]' build/signoff/steps.txt
+
+# The pair's constraints carry the engine's clock arrival from a committed
+# run. This holds them to the engine run just made.
+pair-arrival-check:
+	python3 scripts/engine_arrival.py build/signoff/hhe/report.json --source check \
+	    --out build/signoff/hhe_arrival.tcl > /dev/null
+	@if diff <(sed -n '/^set/,$$p' constraints/hhe_arrival.tcl) <(sed -n '/^set/,$$p' build/signoff/hhe_arrival.tcl) > /dev/null; \
+	then echo "pair-arrival-check: the pair's engine arrivals match this run"; \
+	else echo "pair-arrival-check: exit 1, the pair's engine arrivals differ from this run (make pair-arrival)"; exit 1; fi
 
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once
@@ -144,4 +154,4 @@ ci:
 	@! grep -q ' failed' build/ci/steps.txt
 
 .PHONY: model help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants early early-hhe early-pair \
-        placement-check signoff ci
+        placement-check signoff pair-arrival-check ci
