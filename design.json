@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "hhe_tb",
-    "files": ["tb/hhe_tb.sv"],
+    "files": ["tb/hhe_mem_check.sv", "tb/hhe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -42,7 +42,7 @@
       "+test=memory",
       "+test=phase +fabric_phase=1",
       "+test=config",
-      "+test=resets",
+      "+test=resets +hold_sweep",
       "+test=strobes",
       "+test=decay",
       "+test=ring"

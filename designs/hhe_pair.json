@@ -31,13 +31,18 @@
   ],
   "bench": {
     "top": "hhe_pair_tb",
-    "files": ["tb/hhe_pair_tb.sv"],
+    "files": ["tb/hhe_mem_check.sv", "tb/hhe_pair_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=pair_steps",
-      "+test=pair_resets +fabric_phase=1"
+      "+test=pair_resets +fabric_phase=1",
+      "+test=pair_memory +fabric_phase=1",
+      "+test=pair_random",
+      "+test=pair_spikes +fabric_phase=1",
+      "+test=pair_clears",
+      "+test=pair_ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -218,7 +218,47 @@ fail when two sources request one port in the same cycle, and when both ports
 of a two-port macro access one address in the same cycle with either of them
 writing, because the macro has no collision handling.
 Each macro's clock runs only in a cycle that carries a request, through
-``hhe_clock_gate``.
+``hhe_clock_gate`` (see Memory pins).
+
+Memory pins
+-----------
+
+Every macro pin is driven by a wrapper's request registers, which load at
+every edge of the free ``clk_core``, or by a constant. At the pins of each
+macro port, in every core cycle (cycle n ends with rising edge n, as in the
+step schedule):
+
+* MEN, WEN and REN are 000 (no request), 110 (a write) or 101 (a read), so
+  WEN and REN are never high together and neither is high without MEN. In a
+  cycle without a request, ADDR, DIN and BM are zero. Port B of a two-port
+  macro only writes: B_REN stays low.
+* The port's clock rises at edge n if and only if cycle n carries a request
+  and the macro clocks are not held in cycle n, or ``scan_en`` is high in
+  cycle n (the gates' test enable). The macro never sees an edge without a
+  request, nor one while the clocks are held; a request in a held cycle is
+  dropped.
+* The hold spans the core clears and one cycle on either side. When
+  ``rst_core_n`` is low at edge k and the ``clk_fabric`` register that closes
+  the bus port (item 2 of Clocks and resets) is clear, let f be the first
+  ``clk_fabric`` edge after k: that register sets at edge f, the clocks are
+  held from cycle f+2 and the clears act from cycle f+3. With r the first
+  edge from f+3 on at which the pin is high, the clears last through cycle
+  r+1 and the hold through cycle r+2, so a one-cycle pulse holds cycles f+2
+  to f+5. The register clears at the first ``clk_fabric`` edge after the
+  hold. A core reset that finds it still set holds the clocks from cycle
+  k+2, so one that starts before the hold has ended continues it without a
+  gap; in every case the hold ends one cycle after the last cycle of the
+  clears. With ``scan_mode`` high the hold comes the same way, although the
+  clears then do not act.
+* At every clock edge DLY is high and the BIST port is off (BIST_CLK,
+  BIST_EN, BIST_MEN, BIST_WEN, BIST_REN low).
+* The two ports of a two-port macro never access one address at one edge
+  with either of them writing.
+
+The testbench checks these rules at the pins of all eight macros in every
+cycle, in the RTL and in the netlists. The checks sit in the simulation
+models of the two kit macros, and they take the hold from a model of the
+reset sequence that the testbench drives from the pins, not from the design.
 
 Step schedule
 =============

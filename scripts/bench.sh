@@ -24,12 +24,13 @@ bench_field() {
 }
 top=$(bench_field top)
 
-# sources: the kit's SRAM and clock-gate models, the RTL, the testbench
+# sources: the SRAM models (the kit's cores with the pin checks), the kit's
+# clock-gate models, the RTL, the testbench
 {
+    echo "tb/models/hhe_mem_check_pkg.sv"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-    echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    echo "tb/models/sram_models.sv"
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
     bench_field files

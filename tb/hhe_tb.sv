@@ -114,6 +114,18 @@ module hhe_tb;
     .scan_out       (scan_out)
   );
 
+  // Memory macro pins: the SRAM models check every port, and this model of
+  // the reset sequencing gives them the hold of the macro clocks from the
+  // pins, through hhe_mem_check_pkg.
+  localparam int MEM_PORTS = 12;
+
+  hhe_mem_check_ref u_mem_check_ref (
+    .clk_core  (clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .scan_en   (scan_en)
+  );
+
   // run state
   string   test_name;
   int      errors;
@@ -1141,6 +1153,121 @@ module hhe_tb;
     endcase
   endtask
 
+  // Core resets across bus accesses to the memory windows (+hold_sweep, after
+  // the command file). Each access is presented, and rst_core_n is pulled low
+  // 0 to 9 core edges later, so that across the offsets the core takes an
+  // access just before the port closes and passes it to a wrapper's request
+  // registers in a cycle where the macro clocks are held. The memory pin checks
+  // (tb/hhe_mem_check.sv) see that the macro clock stays still then. Here a
+  // read answers OKAY with the word or SLVERR with zero, and a write answered
+  // OKAY has been carried out, one answered SLVERR may or may not have been.
+  localparam int SWEEP_OFFSETS = 10;
+
+  task automatic sweep_reset_pulse(input bit write, input int offset, input int width);
+    if (write) begin
+      wait (s_axi_awvalid === 1'b1);
+    end else begin
+      wait (s_axi_arvalid === 1'b1);
+    end
+    if (offset > 0) begin
+      repeat (offset) @(posedge clk_core);
+      #(DRIVE_NS);
+    end
+    rst_core_n = 1'b0;
+    repeat (width) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic sweep_trial(input logic [15:0] addr, input bit wide, input bit write, input int offset,
+                             input logic [31:0] value);
+    logic [31:0] old_low;
+    logic [31:0] old_high;
+    logic [15:0] target;
+    txn_t t;
+    axi_sync();
+    poll_read(addr, old_low);
+    old_high = '0;
+    if (wide) begin
+      poll_read(addr + 16'd4, old_high);
+    end
+    target = wide ? addr + 16'd4 : addr;
+    t = blank_txn();
+    if (write) begin
+      if (wide) begin
+        // the staging register's low half, which a core reset also clears
+        t.kind = TXN_WRITE;
+        t.addr = addr;
+        t.data = 32'h0;
+        axi_queue.push_back(t);
+        axi_sync();
+        t = blank_txn();
+      end
+      t.kind = TXN_WRITE;
+      t.addr = target;
+      t.data = value;
+      t.either = 1'b1;
+      t.track = 1'b1;
+    end else begin
+      t.addr = target;
+      t.either = 1'b1;
+      t.expect_data = wide ? old_high : old_low;
+    end
+    axi_queue.push_back(t);
+    sweep_reset_pulse(write, offset, 1 + offset % 2);
+    axi_sync();
+    if (write) begin
+      t = blank_txn();
+      t.addr = target;
+      t.expect_data = value;
+      t.alt_data = wide ? old_high : old_low;
+      t.alt_if_error = 1'b1;
+      axi_queue.push_back(t);
+      if (wide) begin
+        t = blank_txn();
+        t.addr = addr;
+        t.expect_data = 32'h0;
+        t.alt_data = old_low;
+        t.alt_if_error = 1'b1;
+        axi_queue.push_back(t);
+      end
+      axi_sync();
+    end
+  endtask
+
+  task automatic hold_sweep();
+    logic [15:0] bases [8];
+    longint held_before [hhe_mem_check_pkg::MAX_PORTS];
+    string name;
+    int word;
+    bases = '{16'h2000, 16'h2800, 16'h3000, 16'h3800, 16'h4000, 16'h4400, 16'h4800, 16'h4C00};
+    section = 100;
+    fill_on = 1'b0;
+    axi_sync();
+    core_ticks(20);
+    held_before = hhe_mem_check_pkg::held_requests;
+    for (int m = 0; m < 8; m++) begin
+      word = 37 + 11 * m;
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          sweep_trial(m < 4 ? bases[m] + 16'(8 * word) : bases[m] + 16'(4 * word), m < 4, write != 0,
+                      offset, 32'h5A00_0000 ^ 32'(m << 16) ^ 32'(offset << 8) ^ 32'(write));
+        end
+      end
+    end
+    axi_sync();
+    core_ticks(20);
+    // The sweep is meant to put a bus request of every memory into a held
+    // cycle; if a change of latency moves the window, retune the offsets.
+    for (int id = 0; id < hhe_mem_check_pkg::ports() && id < hhe_mem_check_pkg::MAX_PORTS; id++) begin
+      name = hhe_mem_check_pkg::names[id];
+      if (name.len() > 3 && name.substr(name.len() - 3, name.len() - 1) == "u_a"
+          && hhe_mem_check_pkg::held_requests[id] == held_before[id]) begin
+        mismatch($sformatf("hold sweep: no bus request of %s fell in a held cycle", name));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     watchdog_limit = 64'd8_000_000;
@@ -1253,6 +1380,10 @@ module hhe_tb;
       end
     end
 
+    if ($test$plusargs("hold_sweep")) begin
+      hold_sweep();
+    end
+
     axi_sync();
     core_ticks(8);
     if (expected_spikes.size() != 0) begin
@@ -1263,6 +1394,15 @@ module hhe_tb;
              test_name, index, core_edges, packets_forwarded, spikes_seen, steps_measured);
     if (step_cycles_max >= 0) begin
       $display("FIGURE step_cycles %0d", step_cycles_max);
+    end
+    if (hhe_mem_check_pkg::ports() != MEM_PORTS) begin
+      mismatch($sformatf("%0d memory ports checked, expected %0d", hhe_mem_check_pkg::ports(), MEM_PORTS));
+    end
+    if (!hhe_mem_check_pkg::armed) begin
+      mismatch("memory pin checks never armed");
+    end
+    if ($test$plusargs("mem_summary")) begin
+      hhe_mem_check_pkg::summary();
     end
     if (errors != 0) begin
       $display("%0d mismatches", errors);

@@ -1624,7 +1624,10 @@ def case_ring():
 #              step, a8 dropped in reset, a23:12 step cycle to wait for
 #   SPIKE      a0 the instance that sends it
 #   WAIT_DONE  a0 the instance to wait for
+#   MODE       3 while a core reset takes hold, when the east pins follow the west
+#              ones until they fall quiet
 OP_PORT = 0x1A
+MODE_CLEAR = 3
 
 
 class PairCase(Case):
@@ -1882,9 +1885,954 @@ def case_pair_resets():
     return case
 
 
+class PairRun(PairCase):
+    """A pair run whose sections act on both engines at once: the bus queues, the
+    resets and the spike queues of both are tracked."""
+
+    def __init__(self, name, seed, watchdog_cycles):
+        self.held_ports = [0, 0]
+        super().__init__(name, seed, watchdog_cycles)
+
+    def emit(self, op, a=0, b=0, c=0, note=None):
+        super().emit(op, a, b, c, note)
+        if op == OP_WAIT_DONE:
+            self.queued_ports = [False, False]
+
+    def settle(self):
+        if any(self.queued_ports) and not self.stepping:
+            self.sync()
+
+    def pin(self, pin, value, fabric=False, skip=0, delay_ps=1000, inflight=False, reopen=0):
+        if pin in (PIN_CORE, PIN_FABRIC) and not value and not inflight and any(self.queued_ports):
+            self.sync()
+        super().pin(pin, value, fabric, skip, delay_ps, True, reopen)
+
+    def expect_spikes(self, packets, port=0):
+        for p in packets:
+            self.spike_count += 1
+            if self.saturated:
+                if self.held_ports[port] >= QUEUE_DEPTH:
+                    self.models[port].queue_overflow()
+                    self.drop_count += 1
+                    continue
+                self.held_ports[port] += 1
+            self.emit(OP_SPIKE, a=port, b=p >> 32, c=p & 0xFFFFFFFF)
+
+    def fill(self, on):
+        assert not self.stepping
+        self.saturated = on
+        self.held_ports = [0, 0]
+        self.emit(OP_FILL, a=int(on))
+
+    def step(self, packets_at=(), check=None):
+        outcomes = self.strobe()
+        assert STROBE_STEP in outcomes
+        self.stream(packets_at)
+        self.wait_done()
+        if check:
+            pair_check(self, full=check == "state")
+
+    def snapshot(self):
+        return copy.deepcopy(self.models)
+
+
+WINDOWS64 = (BASE_RATE_M, BASE_RATE_H, BASE_RATE_N, BASE_TOPOLOGY)
+WINDOWS32 = (BASE_VM, BASE_HN, BASE_DIAG, BASE_RHS)
+
+
+def read_everything(case, port):
+    """Every window and register of one engine that the model knows."""
+    case.select(port)
+    for base in WINDOWS64:
+        case.read_block(base, 512)
+    case.read_state()
+    for addr in (REG_CTRL, REG_STATUS, REG_STEP_COUNT, REG_INSTANCE, REG_THRESHOLD):
+        case.read(addr)
+    for k in range(4):
+        for j in range(7):
+            case.read(REG_CLASS + 32 * k + 4 * j)
+    for k in range(N_SITE):
+        case.read(REG_TARGET + 4 * k)
+        case.read(REG_STIM + 4 * k)
+
+
+def case_pair_memory():
+    case = PairRun("pair_memory", 203, 1_500_000)
+    rng = case.rng
+    case.power_up()
+    case.ready_delay(3)
+
+    # Each window gets its own random words on both buses at once.
+    case.section(2, "every window of both engines before the first strobe")
+    for base, count in [(b, 512) for b in WINDOWS64] + [(b, 256) for b in WINDOWS32]:
+        for port in (0, 1):
+            case.select(port)
+            case.write_random(base, count)
+            case.read_block(base, count)
+
+    case.section(3, "byte strobes")
+    for port in (0, 1):
+        case.select(port)
+        for base in WINDOWS32:
+            for w in rng.sample(range(256), 6):
+                case.write(base + 4 * w, rng.getrandbits(32), strb=rng.randrange(1, 15))
+                case.read(base + 4 * w)
+        for base in WINDOWS64:
+            for strobes in ((0x5, 0xA), (0xF, 0x6), (0x9, 0x1)):
+                w = rng.randrange(256)
+                case.write(base + 8 * w, rng.getrandbits(32), strb=strobes[0])
+                case.write(base + 8 * w + 4, rng.getrandbits(32), strb=strobes[1])
+                case.read(base + 8 * w)
+                case.read(base + 8 * w + 4)
+
+    # A low half alone changes nothing, a high half writes the staged low half,
+    # and the staged bytes stay apart on the two engines.
+    case.section(4, "staging registers")
+    case.select(0)
+    case.write(BASE_RATE_M + 8 * 10, 0x11111111)
+    case.select(1)
+    case.write(BASE_RATE_M + 8 * 10, 0x22222222)
+    case.read(BASE_RATE_M + 8 * 10)
+    case.select(0)
+    case.read(BASE_RATE_M + 8 * 10)
+    case.write(BASE_TOPOLOGY + 8 * 20 + 4, 0x01234567)
+    case.select(1)
+    case.write(BASE_TOPOLOGY + 8 * 21 + 4, 0x76543210, strb=0x3)
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_TOPOLOGY + 8 * 20)
+        case.read(BASE_TOPOLOGY + 8 * 20 + 4)
+        case.read(BASE_TOPOLOGY + 8 * 21)
+        case.read(BASE_TOPOLOGY + 8 * 21 + 4)
+    for port in (0, 1):
+        case.select(port)
+        case.write(BASE_RATE_H + 8 * 5, 0xA5A5A5A5 ^ port)
+        case.write(BASE_RATE_H + 8 * 5, 0x5A5A5A5A, strb=0x3)
+        case.write(BASE_RATE_H + 8 * 5 + 4, 0xC3C3C3C3, strb=0xC)
+        case.write(BASE_VM + 4 * 9, 0x12345678)
+        case.write(BASE_RATE_N + 8 * 11 + 4, 0x87654321, strb=0x5)
+        case.read(BASE_RATE_H + 8 * 5)
+        case.read(BASE_RATE_H + 8 * 5 + 4)
+        case.read(BASE_RATE_N + 8 * 11)
+        case.read(BASE_RATE_N + 8 * 11 + 4)
+
+    case.section(5, "address bits 1:0, unmapped and read-only addresses")
+    for port in (0, 1):
+        case.select(port)
+        case.write(BASE_HN + 4 * 7 + 3, 0xCAFEF00D)
+        case.read(BASE_HN + 4 * 7 + 1)
+        case.read(BASE_HN + 4 * 7)
+        for addr in (0x0018, 0x00FC, 0x011C, 0x0180, 0x027C, 0x02C0, 0x1FFC, 0x5000, 0xFFFC):
+            case.write(addr, 0xFFFFFFFF)
+            case.read(addr)
+        for addr in (REG_STEP_COUNT, REG_STEP_CYCLES, REG_STIM + 8):
+            case.write(addr, 0xFFFFFFFF)
+            case.read(addr)
+        for addr in (REG_INSTANCE, REG_THRESHOLD, REG_CTRL, REG_CLASS + 4 * 3, REG_TARGET + 4 * 15):
+            case.write(addr, 0xFFFFFFFF)
+            case.read(addr)
+            case.write(addr, 0x00000000, strb=0x1)
+            case.read(addr)
+            case.write(addr, 0x0000A5A5, strb=0x2)
+            case.read(addr)
+        case.write(REG_CTRL, 0)
+        case.write(REG_INSTANCE, 0)
+        case.write(REG_THRESHOLD, 0xF600)
+        case.write(REG_CLASS + 4 * 3, 0)
+        case.write(REG_TARGET + 4 * 15, 0)
+
+    case.section(6, "a write and a read presented together and in either order")
+    case.ready_delay(0)
+    case.sync()
+    for lead in (0, -2, -1, 1, 2, 3):
+        for port in (0, 1):
+            case.select(port)
+            case.pair(BASE_DIAG + 4 * (40 + port), rng.getrandbits(32), BASE_DIAG + 4 * (40 + port), lead)
+        case.sync()
+    for lead in (1, 0, -1):
+        for port in (0, 1):
+            case.select(port)
+            case.pair(REG_THRESHOLD, rng.getrandbits(16), REG_THRESHOLD, lead)
+        case.sync()
+        for port in (0, 1):
+            case.select(port)
+            case.pair(BASE_TOPOLOGY + 8 * 41 + 4, rng.getrandbits(32), REG_INSTANCE, lead)
+        case.sync()
+    case.both(lambda: case.write(REG_THRESHOLD, 0xF600))
+    case.ready_delay(3)
+
+    case.section(7, "steps with the memories reloaded between them")
+    ids = (3, 10)
+    for port in (0, 1):
+        case.select(port)
+        case.load_tables()
+        case.load_topology([tables.random_topology(50 + 8 * port + n, spike_at=n % 4) for n in range(N_NEURON)])
+        case.load_state(*shifted_state([-65, -60, -55, -50, -65, -60, -55, -50]))
+        case.configure(soma_classes(), [32 * n for n in range(8)] * 2, instance=ids[port])
+        case.run_enable(True)
+    case.sync()
+    for s in range(3):
+        case.step(packets_at=pair_traffic(case, rng, ids, 8))
+        for port in (0, 1):
+            case.select(port)
+            case.read_state()
+            for base in WINDOWS64:
+                original = [case.model.read(base + 4 * i)[0] for i in range(512)]
+                case.read_block(base, 512)
+                case.write_random(base + 8 * 64 * s, 64)
+                case.read_block(base + 8 * 64 * s, 64)
+                case.write_block(base + 8 * 64 * s, original[128 * s:128 * s + 128])
+            for base in WINDOWS32:
+                w = rng.randrange(256)
+                original = case.model.read(base + 4 * w)[0]
+                case.write(base + 4 * w, rng.getrandbits(32))
+                case.read(base + 4 * w)
+                case.write(base + 4 * w, original)
+                case.read(base + 4 * w)
+
+    case.section(8, "a memory read during a step returns the value after the step")
+    case.strobe()
+    case.wait_step(40)
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_VM + 4 * (100 + port))
+        case.read(BASE_HN + 4 * 5)
+        case.read(BASE_TOPOLOGY + 8 * 7 + 4)
+        case.read(BASE_RHS + 4 * 255)
+    case.sync()
+    case.wait_done()
+    read_everything(case, 0)
+    read_everything(case, 1)
+    case.finish()
+    return case
+
+
+# random arithmetic
+def random_neuron(rng):
+    """A neuron of random parents below their children, some extra roots, couplings
+    of either sign and any size, free sums of couplings, random classes and spike
+    flags."""
+    words = []
+    for i in range(N_LOCAL):
+        root = i == 0 or rng.random() < 0.08
+        parent = 0
+        if not root:
+            parent = i - 1 if rng.random() < 0.5 else rng.randrange(i)
+        bits = rng.choice((10, 14, 18, 23))
+        a = rng.randrange(-(1 << bits), 1 << bits) if rng.random() < 0.3 else rng.randrange(1 << bits)
+        a = max(-(1 << 23), min((1 << 23) - 1, a))
+        if rng.random() < 0.25:
+            asum = rng.randrange(-(1 << 23), 1 << 23)
+        else:
+            asum = rng.randrange(1 << rng.choice((12, 16, 20)))
+        words.append(engine_model.topo_word(a, asum, parent, int(root), rng.randrange(4),
+                                            int(rng.random() < 0.15)))
+    return words
+
+
+def random_classes(rng):
+    """Four classes: the physiological ones scaled at random, or any 16-bit values."""
+    classes = []
+    for k in range(4):
+        base = tables.class_coefficients(k)
+        if rng.random() < 0.4:
+            classes.append([rng.getrandbits(16) for _ in range(7)])
+        else:
+            classes.append([max(0, int(c * rng.uniform(0.3, 3.0))) if j in (0, 1, 2, 6)
+                            else c + rng.randint(-4000, 4000) for j, c in enumerate(base)])
+    return classes
+
+
+def pair_random_traffic(case, rng, ids, count):
+    entries = []
+    for _ in range(count):
+        cycle = rng.randint(12, 1100)
+        r = rng.random()
+        if r < 0.8:
+            weight = rng.choice((rng.randint(-900, 900), rng.randint(-32768, 32767)))
+            p = packet_synaptic(rng.choice(ids), rng.randrange(N_SITE), weight & 0xFFFF)
+        else:
+            p = packet_spike(rng.randrange(16), rng.randrange(8), rng.randrange(1 << 16))
+        entries.append((cycle, p))
+    return entries
+
+
+def stim_window_weight(stim):
+    """A weight that brings a negative site stimulus to 0x81 in its low byte one
+    decay after the charge, where the rounding of a negative stimulus shows."""
+    for w in range(-129, -32769, -1):
+        s = engine_model.stim_update(stim, w)
+        s = engine_model.stim_update(s, 0)
+        if s < 0 and s & 0xFF == 0x81:
+            return w
+    raise AssertionError("no weight found")
+
+
+def roots(cls, spike_at=None):
+    return tables.topology_words([None] * N_LOCAL, 0, spike_at=spike_at, classes=cls)
+
+
+def case_pair_random():
+    case = PairRun("pair_random", 204, 1_500_000)
+    rng = case.rng
+    ids = (13, 2)
+    case.power_up()
+    case.section(2, "tables on both engines")
+    case.both(case.load_tables)
+
+    section = 3
+    for layout in range(3):
+        case.section(section, f"random trees, classes and state, set {layout}")
+        section += 1
+        for port in (0, 1):
+            case.select(port)
+            case.load_topology([random_neuron(rng) for _ in range(N_NEURON)])
+            case.write_random(BASE_VM, N_COMP)
+            case.write_random(BASE_HN, N_COMP)
+            case.configure(random_classes(rng), [rng.randrange(N_COMP) for _ in range(N_SITE)],
+                           rng.getrandbits(16), ids[port])
+            case.run_enable(True)
+        case.sync()
+        for s in range(4):
+            case.step(packets_at=pair_random_traffic(case, rng, ids, 14))
+            for port in (0, 1):
+                case.select(port)
+                case.read_state()
+                for k in range(N_SITE):
+                    case.read(REG_STIM + 4 * k)
+                if s % 2:
+                    case.write(REG_THRESHOLD, rng.getrandbits(16))
+                    case.write(REG_CLASS + 32 * rng.randrange(4) + 4 * rng.randrange(7), rng.getrandbits(16))
+
+    # A class with C/dt alone and no couplings keeps every V as it is, which puts
+    # voltages on both clamps of the back-substitution.
+    case.section(section, "voltages next to both limits")
+    section += 1
+    for port in (0, 1):
+        case.select(port)
+        case.configure([[0] * 6 + [4096]] * 4, [N_COMP - 1] * N_SITE)
+        case.load_topology([roots(2) for _ in range(N_NEURON)])
+        voltages = list(range(0x7FE0, 0x8000)) + list(range(0x8000, 0x8020))
+        voltages += [rng.getrandbits(16) for _ in range(N_COMP - len(voltages) - N_LOCAL)]
+        voltages += [0] * N_LOCAL
+        case.write_block(BASE_VM, [(rng.getrandbits(12) << 16) | v for v in voltages])
+    case.sync()
+    case.step()
+    for port in (0, 1):
+        case.select(port)
+        kept = [w & 0xFFFF for w in case.model.state_vm]
+        assert {0x7FFC, 0x7FFD, 0x7FFE, 0x8001, 0x8002, 0x8003} <= set(kept), port
+        case.read_state()
+
+    # The charge and two decays put the stimulus where a negative one rounds
+    # differently from a positive one.
+    case.section(section, "a negative stimulus at a rounding edge")
+    section += 1
+    weights = []
+    for port in (0, 1):
+        case.select(port)
+        weights.append(stim_window_weight(case.model.stim[5 + port]))
+    for port in (0, 1):
+        case.packet(packet_synaptic(ids[port], 5 + port, weights[port] & 0xFFFF))
+    for s in range(4):
+        case.step()
+        for port in (0, 1):
+            case.select(port)
+            case.read(REG_STIM + 4 * (5 + port))
+    case.finish()
+    return case
+
+
+def spike_probe_state(case, crossing, high, rng):
+    """Voltages for trees of roots. Each spike compartment sits 1 mV below the
+    threshold of -40 mV and rises past it, or sits above it for the neurons in
+    high. Every other compartment stays far below."""
+    vm = []
+    for n in range(N_NEURON):
+        for i in range(N_LOCAL):
+            if i == crossing[n]:
+                v = -30.0 if n in high else -41.0
+            else:
+                v = rng.uniform(-110.0, -90.0)
+            vm.append(engine_model.vm_word(int(round(v * 256)), rng.getrandbits(12)))
+    case.write_block(BASE_VM, vm)
+
+
+def case_pair_spikes():
+    case = PairRun("pair_spikes", 205, 1_000_000)
+    rng = case.rng
+    ids = (7, 8)
+    spike_at = [3 + 4 * n for n in range(N_NEURON)]
+    # a leak to 0 mV of a ninth of C/dt, which moves V a tenth of the way there each step
+    leak = [0, 0, 455, 0, 0, 0, 4096]
+    case.power_up()
+    case.section(2, "trees of roots with a leak, spike compartments away from the root")
+    for port in (0, 1):
+        case.select(port)
+        case.load_tables()
+        case.load_topology([roots(1, spike_at[n] - port) for n in range(N_NEURON)])
+        case.write_block(BASE_HN, [0] * N_COMP)
+        case.configure([leak] * 4, [N_COMP - N_LOCAL] * N_SITE, -40 * 256, ids[port])
+        case.run_enable(True)
+    case.sync()
+
+    # With neuron 7 above the threshold, every neuron's spike depends on its own
+    # old V, and with all of them crossing, on its own spike compartment.
+    case.section(3, "spikes that depend on each neuron's own compartment")
+    for high in ((7,), (), (6,), (0, 3)):
+        for port in (0, 1):
+            case.select(port)
+            crossing = [spike_at[n] - port for n in range(N_NEURON)]
+            spike_probe_state(case, crossing, high, rng)
+        case.sync()
+        before = case.spike_count
+        case.step()
+        assert case.spike_count - before == 2 * (N_NEURON - len(high)), (high, case.spike_count - before)
+        for port in (0, 1):
+            case.select(port)
+            case.read_voltages()
+        case.spike_sync()
+    case.finish()
+    return case
+
+
+def case_pair_clears():
+    case = PairRun("pair_clears", 206, 1_500_000)
+    rng = case.rng
+    ids = (7, 12)
+    layouts = [[tables.random_topology(70 + n, spike_at=None) for n in range(N_NEURON)],
+               [tables.random_topology(90 + n, spike_at=None) for n in range(N_NEURON)]]
+    voltages = [-65, -62, -60, -58, -65, -62, -60, -58]
+    pair_setup(case, layouts, (voltages, voltages), ids, (-2000, -2000))
+    targets = [32 * n for n in range(8)] * 2
+    case.ready_delay(0)
+
+    def reconfigure():
+        for port in (0, 1):
+            case.select(port)
+            case.configure(soma_classes(), targets, -2000, ids[port])
+            case.run_enable(True)
+        case.sync()
+
+    def reload_state():
+        for port in (0, 1):
+            case.select(port)
+            case.load_state(*shifted_state([-64, -61, -60, -59, -64, -62, -60, -58]))
+
+    case.section(3, "fabric reset while a write waits on one bus and a read on the other")
+    case.step()
+    case.strobe()
+    case.wait_step(150)
+    case.select(0)
+    case.write(BASE_VM + 4 * 33, 0x0000ABCD, drop=True, apply=False)
+    case.select(1)
+    case.read(BASE_HN + 4 * 34, drop=True)
+    case.wait_step(400)
+    case.pin(PIN_FABRIC, 0, fabric=True, inflight=True)
+    case.wait(3)
+    case.both(lambda: case.read(BASE_HN + 4 * 60))
+    case.pin(PIN_FABRIC, 1, fabric=True)
+    case.sync()
+    case.wait_done()
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_VM + 4 * 33)
+        case.read_state()
+
+    case.section(4, "core reset while a read waits on one bus and a write on the other")
+    before = case.snapshot()
+    case.strobe()
+    case.wait_step(150)
+    case.select(0)
+    case.read(BASE_VM + 4 * 120, resp=SLVERR, data=0)
+    case.select(1)
+    case.write(BASE_TOPOLOGY + 8 * 3 + 4, 0x55AA55AA, resp=SLVERR, apply=False)
+    case.wait_step(400)
+    case.pin(PIN_CORE, 0, inflight=True)
+    after = case.models
+    case.models = before
+    case.core_reset()
+    case.wait(1)
+    case.both(lambda: case.read(REG_INSTANCE))
+    case.pin(PIN_CORE, 1)
+    for port in (0, 1):
+        case.select(port)
+        case.read(REG_STEP_COUNT)
+        case.read(REG_STATUS)
+        # cycle 400 lies in elimination: the gates may be new, every V is still the old one
+        case.read_block(BASE_VM, N_COMP, mask=0x0000FFFF)
+        case.read_block(BASE_VM, N_COMP, mask=0xFFFF0000, alt_words=list(after[port].state_vm))
+        case.read_block(BASE_HN, N_COMP, alt_words=list(after[port].state_hn))
+        case.read(BASE_TOPOLOGY + 8 * 3)
+        case.read(BASE_TOPOLOGY + 8 * 3 + 4)
+    reload_state()
+    reconfigure()
+
+    case.section(5, "core reset 3 ns after a fabric edge during a write on each bus")
+    for edges in range(4):
+        words = [100 + edges, 110 + edges]
+        olds = []
+        news = []
+        case.sync()
+        for port in (0, 1):
+            case.select(port)
+            olds.append(case.model.read(BASE_VM + 4 * words[port])[0])
+            news.append(rng.getrandbits(32) & 0x0FFFFFFF)
+            case.write(BASE_VM + 4 * words[port], news[port], resp=SLVERR, either=True, track=True, apply=False)
+        case.pin(PIN_CORE, 0, fabric=True, skip=edges, delay_ps=3000, inflight=True)
+        case.guard(True, start=3)
+        case.wait(10)
+        case.guard(False)
+        case.pin(PIN_CORE, 1)
+        case.core_reset()
+        case.sync()
+        for port in (0, 1):
+            case.select(port)
+            case.read(BASE_VM + 4 * words[port], data=news[port], alt=olds[port], alt_if_error=True)
+            case.model.write(BASE_VM + 4 * words[port], olds[port])
+            case.write(BASE_VM + 4 * words[port], olds[port])
+
+    case.section(6, "one-cycle core reset on a core edge that is no fabric edge")
+    reconfigure()
+    case.step()
+    case.strobe()
+    case.wait_step(200)
+    case.select(0)
+    case.read(BASE_TOPOLOGY + 8 * 9, resp=SLVERR, data=0)
+    case.select(1)
+    case.read(BASE_RATE_N + 8 * 9 + 4, resp=SLVERR, data=0)
+    case.wait(20)
+    case.pin(PIN_CORE, 0, fabric=True, delay_ps=1000, inflight=True)
+    case.guard(True, start=3, edges=1)
+    case.pin(PIN_CORE, 1, delay_ps=1000)
+    case.core_reset()
+    case.both(lambda: case.read(REG_THRESHOLD))
+    case.wait(8)
+    case.guard(False)
+    case.sync()
+    for port in (0, 1):
+        case.select(port)
+        for addr in (REG_THRESHOLD, REG_INSTANCE, REG_STEP_COUNT, REG_CTRL, REG_STATUS):
+            case.read(addr)
+    reload_state()
+    reconfigure()
+
+    case.section(7, "an access in the first cycle after each reset ends, on both buses")
+    case.step()
+    case.sync()
+    case.pin(PIN_FABRIC, 0, fabric=True)
+    case.wait(6)
+    case.both(lambda: case.read(REG_THRESHOLD))
+    case.pin(PIN_FABRIC, 1, fabric=True, reopen=REOPEN_LIMIT)
+    case.sync()
+    case.pin(PIN_FABRIC, 0, fabric=True)
+    case.wait(6)
+    case.select(0)
+    case.write(BASE_RHS + 4 * 11, 0x00FEDCBA)
+    case.select(1)
+    case.write(BASE_RATE_H + 8 * 11 + 4, 0x00BA0987)
+    case.pin(PIN_FABRIC, 1, fabric=True, reopen=REOPEN_LIMIT)
+    case.sync()
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_RHS + 4 * 11)
+        case.read(BASE_RATE_H + 8 * 11 + 4)
+    case.pin(PIN_CORE, 0, fabric=True)
+    case.wait(10)
+    case.core_reset()
+    case.select(1)
+    case.read(BASE_RHS + 4 * 11)
+    case.pin(PIN_CORE, 1, fabric=True, reopen=REOPEN_LIMIT)
+    case.sync()
+    case.pin(PIN_CORE, 0, fabric=True)
+    case.wait(10)
+    case.core_reset()
+    case.both(lambda: case.write(REG_THRESHOLD, 0x1234))
+    case.pin(PIN_CORE, 1, fabric=True, reopen=REOPEN_LIMIT)
+    case.sync()
+    case.both(lambda: case.read(REG_THRESHOLD))
+    for port in (0, 1):
+        case.select(port)
+        case.write(BASE_RATE_M + 8 * 200, 0x22223333 + port)
+    case.sync()
+    case.pin(PIN_CORE, 0, fabric=True)
+    case.wait(10)
+    case.core_reset()
+    case.both(lambda: case.write(BASE_RATE_M + 8 * 200 + 4, 0x44445555))
+    case.pin(PIN_CORE, 1, fabric=True, reopen=REOPEN_LIMIT)
+    case.sync()
+    for port in (0, 1):
+        case.select(port)
+        case.read(BASE_RATE_M + 8 * 200)
+        case.read(BASE_RATE_M + 8 * 200 + 4)
+        case.write_mem64(BASE_RATE_M + 8 * 200, [tables.rate_table_words("m")[200]])
+        case.write_mem64(BASE_RATE_H + 8 * 11, [tables.rate_table_words("h")[11]])
+    reconfigure()
+
+    # The memory clocks stop one cycle before the clears, while the gate
+    # pipelines still read the rate tables.
+    case.section(8, "core reset in the cell update")
+    case.step()
+    case.sync()
+    before = case.snapshot()
+    case.strobe()
+    case.wait_step(100)
+    case.pin(PIN_CORE, 0)
+    case.wait(4)
+    case.pin(PIN_CORE, 1)
+    after = case.models
+    case.models = before
+    case.core_reset()
+    case.sync()
+    for port in (0, 1):
+        case.select(port)
+        for base in WINDOWS64:
+            case.read_block(base, 512)
+        case.read_block(BASE_VM, N_COMP, mask=0x0000FFFF)
+        case.read_block(BASE_VM, N_COMP, mask=0xFFFF0000, alt_words=list(after[port].state_vm))
+        case.read_block(BASE_HN, N_COMP, alt_words=list(after[port].state_hn))
+    reload_state()
+    reconfigure()
+    case.step(check="voltage")
+
+    # Strobes and packets pass both engines in every cycle. The east pins keep
+    # following the west ones until the clears take hold, and then fall quiet.
+    case.section(9, "the ring as a core reset takes hold")
+    case.both(lambda: case.run_enable(False))
+    case.sync()
+    case.mode(MODE_CLEAR)
+    foreign = [d for d in range(16) if d not in ids]
+    for _ in range(12):
+        case.packet(packet_synaptic(rng.choice(foreign), rng.randrange(16), rng.getrandbits(16)), step=True)
+    case.pin(PIN_CORE, 0, inflight=True)
+    for _ in range(16):
+        case.packet(packet_spike(rng.randrange(16), rng.randrange(8), rng.getrandbits(16)), step=True)
+    case.core_reset()
+    case.mode(MODE_QUIET)
+    for _ in range(8):
+        case.raw_packet(packet_synaptic(ids[0], 3, 100), step=True)
+        case.raw_packet(packet_synaptic(ids[1], 3, 100))
+    case.wait(4)
+    case.mode(MODE_IGNORE)
+    case.pin(PIN_CORE, 1)
+    case.wait(30)
+    case.mode(MODE_STRICT)
+    for _ in range(20):
+        case.packet(packet_synaptic(rng.choice(foreign), rng.randrange(16), rng.getrandbits(16)))
+    reconfigure()
+
+    case.section(10, "core reset with scan_mode high")
+    case.step()
+    for port in (0, 1):
+        case.select(port)
+        case.write(REG_THRESHOLD, 0x0BCD + port)
+        case.write(REG_INSTANCE, 11 - port)
+    case.sync()
+    case.pin(PIN_SCAN_MODE, 1)
+    case.wait(4)
+    case.pin(PIN_CORE, 0)
+    case.wait(6)
+    case.pin(PIN_CORE, 1)
+    case.wait(6)
+    case.pin(PIN_SCAN_MODE, 0)
+    case.wait(20)
+    for port in (0, 1):
+        case.select(port)
+        for addr in (REG_THRESHOLD, REG_INSTANCE, REG_STEP_COUNT, REG_CTRL):
+            case.read(addr)
+        case.write(REG_INSTANCE, ids[port])
+        case.write(REG_THRESHOLD, -2000 & 0xFFFF)
+    case.sync()
+    case.step(check="voltage")
+    case.finish()
+    return case
+
+
+def case_pair_ring():
+    case = PairRun("pair_ring", 207, 1_500_000)
+    rng = case.rng
+    ids = (5, 11)
+    layouts = [[tables.chain_topology(a=3000, spike_at=2) for _ in range(N_NEURON)],
+               [tables.chain_topology(a=2500, spike_at=2) for _ in range(N_NEURON)]]
+    pair_setup(case, layouts, ([-80] * 8, [-80] * 8), ids, (0x7FFF, 0x7FFF))
+
+    def random_foreign():
+        kind = rng.randrange(4)
+        if kind == 2:
+            dest = rng.choice([d for d in range(16) if d not in ids])
+            return packet_synaptic(dest, rng.randrange(16), rng.randrange(1 << 16))
+        if kind == 1:
+            return packet_spike(rng.randrange(16), rng.randrange(8), rng.randrange(1 << 16)) | rng.getrandbits(15)
+        payload = rng.getrandbits(38)
+        if rng.random() < 0.3:
+            payload = (rng.choice(ids) << 34) | (payload & ((1 << 34) - 1))
+        return (kind << 38) | payload
+
+    def some_packets():
+        for _ in range(4):
+            case.packet(packet_synaptic(rng.choice(ids), rng.randrange(16), rng.randint(200, 900)))
+
+    # Until the first strobe both working ids are 0, so u_hhe0 takes packets for 0.
+    case.section(3, "every kind forwarded while both engines are idle")
+    for _ in range(300):
+        r = rng.random()
+        if r < 0.6:
+            case.packet(random_foreign())
+        elif r < 0.75:
+            case.packet(packet_synaptic(rng.choice(ids + (0,)), rng.randrange(16), rng.randint(-500, 1500) & 0xFFFF))
+        elif r < 0.9:
+            case.packet(rng.getrandbits(40), valid=False)
+        else:
+            case.wait(rng.randint(1, 4))
+    case.strobe()
+    case.wait_done()
+    for port in (0, 1):
+        case.select(port)
+        for k in range(N_SITE):
+            case.read(REG_STIM + 4 * k)
+
+    case.section(4, "spikes of both engines into idle slots of a busy ring")
+    for s in range(2):
+        case.spike_sync()
+        for port in (0, 1):
+            case.select(port)
+            case.write(REG_THRESHOLD, spike_threshold(case, 2) & 0xFFFF)
+        case.sync()
+        case.strobe()
+        entries = []
+        for cycle in range(400, 1020):
+            r = rng.random()
+            if r < 0.8:
+                entries.append((cycle, random_foreign()))
+            elif r < 0.9:
+                entries.append((cycle, packet_synaptic(rng.choice(ids), rng.randrange(16), rng.randint(1, 60))))
+        case.stream(entries)
+        case.wait_done()
+    case.spike_sync()
+    pair_check(case, full=True)
+
+    case.section(5, "strobes with and without packets, idle slots that look like packets")
+    case.both(lambda: case.write(REG_THRESHOLD, 0x7FFF))
+    case.sync()
+    for k in (6, 9, 12, 15):
+        case.packet(packet_synaptic(ids[k % 2], k, 1200 + 100 * k), valid=False)
+    case.packet(packet_synaptic(ids[0], 1, 100))
+    case.packet(packet_synaptic(ids[1], 10, 2000), valid=False, step=True)
+    case.packet(packet_synaptic(ids[0], 13, -1500 & 0xFFFF), valid=False)
+    case.wait(3)
+    case.packet(random_foreign())
+    case.packet(random_foreign(), step=True)
+    case.packet(packet_synaptic(ids[1], 1, 100), step=True)
+    case.wait_done()
+    for port in (0, 1):
+        case.select(port)
+        case.read(REG_STATUS)
+        case.write(REG_STATUS, STATUS_OVERRUN)
+    case.step()
+    for port in (0, 1):
+        case.select(port)
+        for k in (1, 6, 9, 10, 12, 13, 15):
+            case.read(REG_STIM + 4 * k)
+
+    def overrun_check():
+        for port in (0, 1):
+            case.select(port)
+            case.read(REG_STATUS)
+            case.read(REG_STEP_COUNT)
+            case.write(REG_STATUS, STATUS_OVERRUN)
+            case.read(REG_STATUS)
+
+    case.section(6, "overruns: strobes one cycle apart, at step cycle 500 and at the step's end")
+    some_packets()
+    case.strobe()
+    case.wait(1)
+    case.strobe()
+    case.wait_done()
+    overrun_check()
+    some_packets()
+    case.strobe()
+    case.wait_step(500)
+    case.strobe()
+    case.sync()
+    case.wait_done()
+    overrun_check()
+    # At the pin in step cycle L-1 the strobe is in the middle stage one cycle after
+    # the done cycle and starts the next step. One cycle earlier it is an overrun.
+    case.select(0)
+    case.strobe()
+    case.wait_rel(-1)
+    case.strobe()
+    case.wait_done()
+    overrun_check()
+    case.select(0)
+    case.strobe()
+    case.wait_rel(-2)
+    case.strobe()
+    case.wait_done()
+    overrun_check()
+    pair_check(case)
+
+    case.section(7, "packets in the strobe's cycle and an instance id change")
+    for port in (0, 1):
+        case.packet(packet_synaptic(ids[port], 5, 1000))
+        case.packet(packet_synaptic(ids[port], 6, 1000), step=True)
+        case.packet(packet_synaptic(ids[port], 7, 1000))
+        case.wait_done()
+    case.select(0)
+    case.write(REG_INSTANCE, ids[1])
+    case.select(1)
+    case.write(REG_INSTANCE, ids[0])
+    case.sync()
+    case.packet(packet_synaptic(ids[0], 8, 700))
+    case.packet(packet_synaptic(ids[1], 9, 600), step=True)
+    case.packet(packet_synaptic(ids[0], 10, 500))
+    case.packet(packet_synaptic(ids[1], 11, 400))
+    case.wait_done()
+    case.step()
+    for port in (0, 1):
+        case.select(port)
+        for k in range(5, 12):
+            case.read(REG_STIM + 4 * k)
+        case.write(REG_INSTANCE, ids[port])
+    case.sync()
+    case.step()
+
+    # Every neuron of an engine is the same, so each step gives eight spikes of
+    # each engine. Behind a full ring both queues overflow in the third step.
+    # A core reset clears the sites, and the same state makes every neuron of an
+    # engine the same again.
+    case.section(8, "both spike queues overflow behind a full ring")
+    case.spike_sync()
+    case.sync()
+    case.mode(MODE_IGNORE)
+    case.pin(PIN_CORE, 0)
+    case.wait(16)
+    case.core_reset()
+    case.pin(PIN_CORE, 1)
+    case.wait(30)
+    case.mode(MODE_STRICT)
+    for port in (0, 1):
+        case.select(port)
+        case.configure(soma_classes(), [32 * n for n in range(8)] * 2, 0x7FFF, ids[port])
+        case.load_state(*shifted_state([-80] * 8))
+        case.run_enable(True)
+    case.sync()
+    case.step()
+    case.fill(True)
+    for s in range(3):
+        for port in (0, 1):
+            case.select(port)
+            case.write(REG_THRESHOLD, spike_threshold(case, 2) & 0xFFFF)
+        case.sync()
+        case.step()
+        case.both(lambda: case.read(REG_STATUS))
+    assert case.drop_count >= 16, case.drop_count
+    case.fill(False)
+    case.spike_sync()
+    for port in (0, 1):
+        case.select(port)
+        case.read(REG_STATUS)
+        case.write(REG_STATUS, STATUS_QDROP)
+        case.read(REG_STATUS)
+        case.write(REG_THRESHOLD, 0x7FFF)
+    pair_check(case, full=True)
+
+    case.section(9, "run enable cleared during a step, configuration at random step cycles")
+    for s in range(4):
+        case.strobe()
+        for cycle in sorted(rng.sample(range(8, 1000), 3)):
+            case.wait_step(cycle)
+            port = rng.randrange(2)
+            case.select(port)
+            kind = rng.random()
+            if kind < 0.5:
+                k = rng.randrange(4)
+                j = rng.randrange(7)
+                base = tables.class_coefficients(k)[j]
+                case.write(REG_CLASS + 32 * k + 4 * j, (base + rng.randint(-200, 200)) & 0xFFFF if j > 2
+                           else max(0, base + rng.randint(-base // 8 - 8, base // 8 + 8)))
+            elif kind < 0.8:
+                case.write(REG_TARGET + 4 * rng.randrange(16), rng.randrange(N_COMP))
+            else:
+                case.write(REG_THRESHOLD, rng.randint(-8000, 2000) & 0xFFFF)
+            case.packet(packet_synaptic(rng.choice(ids), rng.randrange(16), rng.randint(100, 800)))
+        case.wait_done()
+        pair_check(case)
+    case.strobe()
+    case.wait_step(250)
+    case.select(1)
+    case.run_enable(False)
+    case.sync()
+    case.read(REG_CTRL)
+    case.wait_done()
+    pair_check(case)
+    case.select(0)
+    case.strobe()
+    case.emit(OP_WAIT_DONE, a=0)
+    case.stepping = False
+    case.both(lambda: case.read(REG_STEP_COUNT))
+    case.select(1)
+    case.run_enable(True)
+    case.sync()
+
+    # Fill the queues behind a full ring, then reset the core: the queued spikes
+    # are lost and nothing that arrives during the reset comes out.
+    case.section(10, "core reset with a busy ring")
+    case.spike_sync()
+    for port in (0, 1):
+        case.select(port)
+        case.write(REG_THRESHOLD, spike_threshold(case, 2) & 0xFFFF)
+    case.sync()
+    case.fill(True)
+    case.step()
+    case.mode(MODE_IGNORE)
+    case.pin(PIN_CORE, 0)
+    case.core_reset()
+    case.wait(16)
+    case.mode(MODE_QUIET)
+    case.emit(OP_SPIKE_FLUSH)
+    for _ in range(12):
+        case.raw_packet(random_foreign())
+        case.raw_packet(packet_synaptic(ids[0], 3, 100))
+        case.raw_packet(random_foreign(), step=True)
+    case.wait(10)
+    case.saturated = False
+    case.held_ports = [0, 0]
+    case.emit(OP_FILL, a=0)
+    case.wait(4)
+    case.pin(PIN_CORE, 1)
+    case.wait(30)
+    case.mode(MODE_STRICT)
+    for _ in range(40):
+        case.packet(random_foreign())
+    case.packet(packet_synaptic(0, 4, 100))
+    case.packet(packet_synaptic(ids[1], 4, 100))
+    case.wait(10)
+    for port in (0, 1):
+        case.select(port)
+        case.read(REG_STATUS)
+        case.read(REG_STEP_COUNT)
+        case.configure(soma_classes(), [32 * n for n in range(8)] * 2, 0x7FFF, ids[port])
+        case.run_enable(True)
+    case.sync()
+    case.packet(packet_synaptic(ids[1], 4, 100))
+    case.step()
+    for port in (0, 1):
+        case.select(port)
+        case.read(REG_STIM + 4 * 4)
+        case.read(REG_STEP_COUNT)
+    case.finish()
+    return case
+
+
 PAIR_CASES = {
     "pair_steps": case_pair_steps,
     "pair_resets": case_pair_resets,
+    "pair_memory": case_pair_memory,
+    "pair_random": case_pair_random,
+    "pair_spikes": case_pair_spikes,
+    "pair_clears": case_pair_clears,
+    "pair_ring": case_pair_ring,
 }
 
 
@@ -1905,6 +2853,8 @@ CASES = {
 PLUSARGS = {name: f"+test={name}" for name in list(CASES) + list(PAIR_CASES)}
 PLUSARGS["phase"] = "+test=phase +fabric_phase=1"
 PLUSARGS["pair_resets"] = "+test=pair_resets +fabric_phase=1"
+PLUSARGS["pair_memory"] = "+test=pair_memory +fabric_phase=1"
+PLUSARGS["pair_spikes"] = "+test=pair_spikes +fabric_phase=1"
 
 
 # replay check
