@@ -29,3 +29,6 @@ route-4,2026-12-21,513764b,global placement,-1.918,-187.307,-0.680,0.096,,129949
 route-4,2026-12-21,513764b,global route,0.000,0.000,0.100,219,,1315216
 route-4,2026-12-21,513764b,final after hold ECO (extracted),0.689,0.000,0.098,219,0,1316546
 route-4,2026-12-21,513764b,sign-off timing,0.324,,0.073,,,
+pair-2,2026-12-21,7f52353,final r0 (sign-off timing),1.240,0.000,0.023,,0,
+pair-2,2026-12-21,7f52353,check-flat r0 (slow and fast),0.366,0.000,0.018,,,
+pair-2,2026-12-21,7f52353,check-flat mx (slow and fast),0.366,0.000,0.018,,,
