@@ -39,16 +39,22 @@ $(PAIR_OBJECTS)/layout.mk $(PAIR_OBJECTS)/layout.tcl &: $(PAIR_ENGINE_VIEWS)/hhe
 	    --margin-x $(PAIR_MARGIN_X) --margin-y $(PAIR_MARGIN_Y) \
 	    --make $(PAIR_OBJECTS)/layout.mk --tcl $(PAIR_OBJECTS)/layout.tcl
 
-# New views of the engine start the flow again from its first database.
-$(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_NETLIST) $(addprefix $(PAIR_ENGINE_VIEWS)/,hhe.lef hhe_slow.lib hhe_fast.lib)
+# New views of the engine or new constraints start the flow again from its
+# first database. As in the engine's flow, what counts is the content of the
+# inputs, kept as checksums beside each copy, not their dates.
+define pair_copy
 	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(PAIR_RESULTS)/1_synth.odb
+	sha256sum $^ > $@.inputs.new
+	{ test -s $@ && cmp -s $@.inputs.new $@.inputs; } || { cp $< $@ && mv $@.inputs.new $@.inputs && rm -f $(PAIR_RESULTS)/1_synth.odb; }
+	rm -f $@.inputs.new
+	touch $@
+endef
+
+$(PAIR_RESULTS)/1_2_yosys.v: $(PAIR_NETLIST) $(addprefix $(PAIR_ENGINE_VIEWS)/,hhe.lef hhe_slow.lib hhe_fast.lib)
+	$(pair_copy)
 
 $(PAIR_RESULTS)/1_2_yosys.sdc: constraints/hhe_pair_func.sdc constraints/hhe_pair_ports.tcl constraints/hhe_arrival.tcl
-	mkdir -p $(@D)
-	cp $< $@
-	rm -f $(PAIR_RESULTS)/1_synth.odb
+	$(pair_copy)
 
 # The pair's port budgets count from the engine's mean clock arrival, which
 # its whole sign-off run reports. They are refreshed after each such run,
@@ -66,7 +72,9 @@ pair-arrival:
 define pair_stage_inputs
 $(PAIR_RESULTS)/$(1).inputs: $(2)
 	mkdir -p $$(@D)
-	rm -f $(PAIR_RESULTS)/$(1).odb
+	sha256sum $(2) > $$@.new
+	cmp -s $$@.new $$@ || { mv $$@.new $$@ && rm -f $(PAIR_RESULTS)/$(1).odb; }
+	rm -f $$@.new
 	touch $$@
 PAIR_STAGE_INPUTS += $(PAIR_RESULTS)/$(1).inputs
 endef
