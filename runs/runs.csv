@@ -32,4 +32,4 @@ route-4,2026-12-21,513764b,sign-off timing,0.324,,0.073,,,
 pair-2,2026-12-21,7f52353,final r0 (sign-off timing),1.240,0.000,0.023,,0,
 pair-2,2026-12-21,7f52353,check-flat r0 (slow and fast),0.366,0.000,0.018,,,
 pair-2,2026-12-21,7f52353,check-flat mx (slow and fast),0.366,0.000,0.018,,,
-drc-extra-1,2026-12-21,dd4c02b,DRC with the extra rules (hhe),,,,,0,
+drc-extra-1,2026-12-21,513764b,DRC with the extra rules (hhe),,,,,0,
