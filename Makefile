@@ -116,6 +116,8 @@ signoff:
 	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; \
 	    echo "handoff: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory handoff-check > build/signoff/handoff-check.log 2>&1; \
+	    echo "handoff-check: exit $$?" >> build/signoff/steps.txt
 	@cat build/signoff/steps.txt
 	@test $$(grep -c 'SIGNOFF PASS' build/signoff/steps.txt) = 3 && ! grep -q 'exit [1-9]' build/signoff/steps.txt
 
