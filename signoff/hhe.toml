@@ -1,6 +1,11 @@
 include = "signoff/hhe.limits.toml"
 design = "design.json"
 
+# The decay run simulates 3,000 steps, and on the routed netlist it took
+# 968 s of the 20-minute limit on a quiet machine and ran past it on a
+# loaded one, so every time-out is doubled.
+patience = 2
+
 # clk_fabric is clk_core divided by two at the chip's clock generator, edge-aligned
 related_clocks = [["clk_core", "clk_fabric"]]
 
