@@ -11,11 +11,10 @@ in the hhe interface. How the outline and pins came about is in the
 kaposvar-hhe plan, sections Floorplan and Pins.
 
 Every measured figure below names the run it comes from, by its name in the
-table of runs of the repository (for example ``signoff-2``, the second
-whole sign-off run of ``hhe``). The engine and the pair are being laid out
-again, and the figures will then be replaced by those of the release run.
-Figures that rest on the typical corner alone, such as power and IR drop,
-are marked (estimate).
+table of runs of the repository. Most come from the release run
+(``release-1``), which rebuilt both levels from a clean clone and ran the
+whole sign-off and our own checks on them. Figures that rest on the typical
+corner alone, such as power and IR drop, are marked (estimate).
 
 Placing the copies
 ==================
@@ -52,15 +51,17 @@ edge and leaves on the east edge. Both copies of a row have the same
 orientation, so their ring pins meet one to one in either row. The supply
 stripes keep their x. ``hhe_pair`` checks both orientations (variants
 ``r0`` and ``mx``): all 42 ring pins meet and the layout checks pass
-(``pair-1``).
+(``release-1``).
 
 Abutted pins touch, so the router draws no wire between them and the seam
 nets get no parasitics. ``hhe_pair`` adds a Metal3 wire of 1 um across the
 seam, inside both pins, and the chip needs the same. The macro's LEF does
 not show the gates behind its input pins, so the router's antenna repair
 can't see them either. The pair places an antenna diode next to each engine
-input whose driver is more than 100 um away (16 of them in ``pair-1``), and
-the chip must do likewise.
+input whose driver is more than 100 um away, which in ``release-1`` were the
+two pins of each input that both engines share (``rst_core_n``,
+``rst_fabric_n``, ``scan_en`` and ``scan_mode``), and the chip must do
+likewise.
 
 Supply
 ======
@@ -85,14 +86,14 @@ and the limit is shared between the levels:
 =============================  =====  ==========================  ===================  ================
 level                          share  worst drop                  power                run
 =============================  =====  ==========================  ===================  ================
-``hhe``, TopMetal1 pins down   2.5%   0.083% VDD, 0.073% VSS      55.7 mW, workload    ``signoff-2``
+``hhe``, TopMetal1 pins down   2.5%   0.070% VDD, 0.060% VSS      55.1 mW, workload    ``release-1``
                                       (estimate)                  at typical
-chip TopMetal2, as in the      0.5%   0.35% VDD, 0.32% VSS        120 mW per engine    ``pair-1``
+chip TopMetal2, as in the      0.5%   0.159% VDD, 0.146% VSS      55.1 mW per engine   ``release-1``
 pair                                  (estimate)                  (estimate)
 =============================  =====  ==========================  ===================  ================
 
 The pair's drop scales with the engines' power and reaches its 0.5% at about
-170 mW per engine (estimate). Its stripes span two engines between feeds. A
+170 mW per engine (estimate, from the first pair layout at 120 mW per engine). Its stripes span two engines between feeds. A
 row of six fed only at its ends spans three times as far, which no run has
 checked, so the chip's TopMetal2 needs a feed at least every two copies or a
 lower resistance.
@@ -111,23 +112,25 @@ The Liberty views count latency from the macro's clock pins, so each copy's
 insertion delay is already part of its arcs, and the chip's tree balances to
 the copies' clock pins like any other sink. Inside the macro:
 
-==============  ======  =================  ==============  ============  ===================
-clock           corner  mean arrival (ns)  range (ns)      skew (ns)     port registers (ns)
-==============  ======  =================  ==============  ============  ===================
-``clk_core``    slow    1.835              1.420 to 1.872  0.453         0.103
-``clk_core``    typ     1.174              not measured    not measured  0.076
-``clk_core``    fast    0.796              0.555 to 0.760  0.204         0.055
-``clk_fabric``  slow    0.719              0.525 to 0.537  0.012         0.006
-``clk_fabric``  typ     0.457              not measured    not measured  0.008
-``clk_fabric``  fast    0.307              0.224 to 0.233  0.009         0.010
-run                     ``signoff-2``      ``route-3``     ``route-3``   ``signoff-2``
-==============  ======  =================  ==============  ============  ===================
+==============  ======  ====================  =================  ==============
+clock           corner  mean arrival (ns),    latest arrival     skew (ns),
+                        sign-off              (ns), own check    own check
+==============  ======  ====================  =================  ==============
+``clk_core``    slow    1.676                 1.701              0.457
+``clk_core``    typ     1.074                 not measured       not measured
+``clk_core``    fast    0.725                 0.676              0.179
+``clk_fabric``  slow    0.564                 0.407              0.016
+``clk_fabric``  typ     0.354                 not measured       not measured
+``clk_fabric``  fast    0.233                 0.174              0.011
+==============  ======  ====================  =================  ==============
 
-The mean arrival is that of the registers' clock pins. The range and skew
-also include the SRAM clock pins, which are among the earliest sinks, and
-come from our own clock check on the layout of ``route-3``, the one that
-``signoff-2`` ran on. The last column gives how far from the mean the
-furthest of the registers behind the ports lies.
+All figures are from ``release-1``. The mean arrival is that of the
+registers' clock pins as sign-off measures it, behind the driving cell that
+the constraints put on each clock port. Our own clock check drives the pins
+with an ideal edge and includes the SRAM clock pins, which are among the
+earliest sinks, so its latest arrival can lie below sign-off's mean. The
+registers behind the ring ports lie within 0.153 ns (slow) and 0.069 ns
+(fast) of the mean.
 
 The ring is the reason for the balance between neighbours. A seam path is
 launched by an output register in one copy and captured by an input register
@@ -136,60 +139,60 @@ Liberty arcs hold each copy's own latency, and the ring port registers sit
 near the mean arrival, so two copies clocked at the same instant at their
 clock pins see almost the same latency at the seam. Whatever skew the chip's
 tree leaves between the two clock pins adds to the seam path in full. The
-seam has almost no wire, so hold at the fast corner has the least margin:
+seam has almost no wire, so hold at the fast corner has the least margin.
+Timed flat through both copies' netlists and parasitics, with the clock
+uncertainties of the functional mode, the 42 seam paths of ``hhe_pair``
+closed with these margins (own flat check):
 
-==========  ==================  ==================  =================
-corner      setup margin (ns)   hold margin (ns)    run
-==========  ==================  ==================  =================
-slow        +2.76               +1.05               ``route-3``
-typ         +4.49               +0.63               ``route-3``
-fast        +5.48               +0.39               ``route-3``
-==========  ==================  ==================  =================
+=======  ==========  ==================  =================  ===============
+variant  corner      setup margin (ns)   hold margin (ns)   run
+=======  ==========  ==================  =================  ===============
+``r0``   slow        +5.111              +0.944             ``release-1``
+``r0``   fast        +6.274              +0.344             ``release-1``
+``mx``   slow        +5.102              +0.955             ``release-1``
+``mx``   fast        +6.264              +0.356             ``release-1``
+=======  ==========  ==================  =================  ===============
 
-These margins come from the Liberty arcs of each bit, with the 5% derate of
-the functional constraints on the clock-to-output arcs, the clock
-uncertainties of the functional mode (0.22 ns setup, 0.05 ns hold) and no
-skew between the clock pins. Of two neighbours, the chip's tree must
-therefore deliver ``clk_core`` to the east copy no later than the fast
-corner's hold margin after the west copy, and no earlier than the slow
-corner's setup margin before it. Balanced to a few tens of picoseconds, as
-in ``hhe_pair``, the ring then closes without any tuning. Timed flat through both copies' netlists and
-parasitics, the seam of ``hhe_pair`` closed with +3.30 ns of setup at slow and
-+0.34 ns of hold at fast, in both variants (own flat check on the layouts of
-``pair-signoff-1``).
+Of two neighbours, the chip's tree must therefore deliver ``clk_core`` to
+the east copy no later than the fast corner's hold margin after the west
+copy, and no earlier than the slow corner's setup margin before it.
+Balanced to a few tens of picoseconds, as in ``hhe_pair``, the ring then
+closes without any tuning.
 
 ``hhe_pair`` feeds its two copies from one root buffer (``sg13g2_buf_16``)
 per clock on the seam, with one leaf buffer (``sg13g2_buf_8``) under each
 copy's clock pin and branches of 1,150 um built alike. Before routing it
 measured 412.9 to 413.5 ps on ``clk_core`` and 452.3 to 454.0 ps on
-``clk_fabric`` at the slow corner (``pair-1``).
+``clk_fabric`` at the slow corner, in the first layout of the pair (``pair-1``).
 
 Ring timing
 ===========
 
 A packet or strobe passes each copy in three core cycles. The macro's own
 constraints give the ring ports 2.55 ns of input and output delay, counted
-from the mean clock arrival at its registers, and ``signoff-2`` met the
-output budget with +1.68 ns at slow (``ring_out_data[6]``). The chip sees
-the arcs of the Liberty views, which include the clock latency. At the slow
-corner, with 10 fF on each output and no input slew:
+from the mean clock arrival at its registers. The chip sees the arcs of the
+Liberty views, which include the clock latency. At the slow corner, with
+10 fF on each output and no input slew, the 42 bits span:
 
-=========================================  =============  ======================  ===========
+=========================================  =============  ======================  ===============
 arc                                        range (ns)     worst port              run
-=========================================  =============  ======================  ===========
-``clk_core`` to ``ring_out_*``, latest     2.41 to 4.36   ``ring_out_data[6]``    ``route-3``
-``clk_core`` to ``ring_out_*``, earliest   2.40 to 4.08   ``ring_out_data[6]``    ``route-3``
-``ring_in_*`` setup                        -0.96 to 1.01  ``ring_in_data[30]``    ``route-3``
-``ring_in_*`` hold                         -0.28 to 1.27  ``ring_in_data[14]``    ``route-3``
-=========================================  =============  ======================  ===========
+=========================================  =============  ======================  ===============
+``clk_core`` to ``ring_out_*``, latest     2.10 to 2.24   ``ring_out_data[14]``   ``release-1``
+``clk_core`` to ``ring_out_*``, earliest   2.10 to 2.22   ``ring_out_data[22]``   ``release-1``
+``ring_in_*`` setup                        -0.66 to -0.32 ``ring_in_data[6]``     ``release-1``
+``ring_in_*`` hold                         0.66 to 0.97   ``ring_in_data[9]``     ``release-1``
+=========================================  =============  ======================  ===============
+
+Each ring port's one cell sits within 26 um of its pin, so a ring input pin
+presents at most 6.7 fF (slow view) and the arcs carry no long wire.
 
 The output arcs are timed into 10 fF, so each ``ring_in_*`` pin may present
 at most 10 fF to its neighbour. Our Liberty check holds every view to that.
 
 Where the ring leaves the east end of a row, the chip routes it to the next
 copy with its own wires and buffers. That path must fit in what the arcs
-leave of one core period, the setup margin of the table in Clocks (2.76 ns
-at slow for the worst bit in ``route-3``), less the skew of the chip's tree
+leave of one core period, about the setup margin of the table in Clocks at
+the slow corner, less the skew of the chip's tree
 between the two copies. If it does not fit, the chip needs a register stage
 of its own there.
 
@@ -237,15 +240,19 @@ end.
 chain  flops   ``clk_fabric`` flops,      lockup latches   run
                at the head
 =====  ======  =========================  ===============  ===========
-0      1,391   0                          0                ``route-3``
-1      1,391   0                          0                ``route-3``
-2      1,392   17                         1                ``route-3``
-3      1,391   61                         1                ``route-3``
-4      1,391   18                         1                ``route-3``
-5      1,392   0                          0                ``route-3``
-6      1,391   0                          0                ``route-3``
-7      1,392   0                          0                ``route-3``
+0      1,391   0                          0                ``release-1``
+1      1,391   0                          0                ``release-1``
+2      1,392   17                         1                ``release-1``
+3      1,391   61                         1                ``release-1``
+4      1,391   18                         1                ``release-1``
+5      1,392   0                          0                ``release-1``
+6      1,391   0                          0                ``release-1``
+7      1,392   0                          0                ``release-1``
 =====  ======  =========================  ===============  ===========
+
+The lengths and lockup latches are from the scan check of ``release-1``.
+The counts of ``clk_fabric`` flops come from the stitching log of
+``route-3``, which stitched the same netlist with the same script.
 
 A chain that holds ``clk_fabric`` flops shifts them first and passes to the
 ``clk_core`` flops through one lockup latch (``sg13g2_dllrq_1``), open while
@@ -318,20 +325,17 @@ offset is their centre east of the west edge.
 Open items
 ==========
 
-============================  ====================================================  ==================
-item                          state                                                 run
-============================  ====================================================  ==================
-ring outputs and seam loads   The pair's ring outputs miss its 2.55 ns budget by    ``pair-signoff-1``
-                              up to 0.85 ns (r0) and 0.91 ns (mx), and its seam
-                              pins carry up to 552 fF (limit 300), because the
-                              engine's ring port buffers lay far from their pins.
-                              The ring edge strips (kaposvar-hhe plan, section
-                              Strips) are meant to close both.
-Metal1 pins off grid          4,096 (the report's limit) ``metal1_pin_Offgrid``     ``pair-1``
-                              markers inside the engine's GDS.
-checks of the pair            DRC, LVS, power and IR of ``hhe_pair`` were not       ``pair-signoff-1``
-                              judged.
-extra DRC rules of ``hhe``    The kit's extra rules were not run.                   ``signoff-2``
-rows back to back             No run has abutted the two rows at their north
-                              edges, and no DRC has covered it.
-============================  ====================================================  ==================
+===========================  ===================================================  ===============
+item                         state                                                run
+===========================  ===================================================  ===============
+port buffers of the pair     Sign-off asks for a buffer or pad at each switching  ``release-1``
+                             port of ``hhe_pair``. The pair's ports meet the
+                             engines' pins, whose own buffers sit inside the
+                             macro within 26 um of each pin, as they will in the
+                             chip. This stays open as a fault of the command.
+rows back to back            No run has abutted the two rows at their north
+                             edges, and no DRC has covered it.
+row ends                     The ring's path from the east end of one row to
+                             the next copy, and a TopMetal2 feed spanning more
+                             than two copies, are the chip's and were not run.
+===========================  ===================================================  ===============

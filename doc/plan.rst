@@ -3,9 +3,10 @@ kaposvar-hhe plan
 =================
 
 ``hhe`` is hardened as one IHP SG13G2 macro of 2,301.6 x 1,534.68 um. It
-holds about 62,800 logic cells, 11,131 of them registers, and eight SRAM
-macros, and it closes 137.5 MHz at the slow corner (1.08 V, 125 C) with
-+0.286 ns of setup slack (run record "First whole sign-off of hhe"). The chip
+holds 62,493 logic cells, 11,131 of them registers, and eight SRAM macros,
+and it closes 137.5 MHz at the slow corner (1.08 V, 125 C) with +0.324 ns
+of setup slack and +0.073 ns of hold slack at the fast corner (run record
+"Release run 1.0"). The chip
 places twelve copies in two rows of six. Copies in a row abut east to west,
 so the ring leaves one copy on its east edge and enters the next on its west
 edge without any wire of the chip's own, and the upper row is mirrored about
@@ -672,5 +673,7 @@ Risks
   layers.
 * The insertion delay target of 2.7 ns holds only with the clock gates one
   level deep.
-* The ring's pin-to-register paths rest on the ring edge strips, which no
-  recorded run has measured yet.
+* The ring's pin-to-register paths rest on the ring edge strips and on the
+  port cells placed at their pins. The release run measured them: ring
+  pins load at most 6.7 fF, and the seam closes with +0.344 ns of hold at
+  the fast corner, the least margin across it.

@@ -33,3 +33,6 @@ pair-2,2026-12-21,7f52353,final r0 (sign-off timing),1.240,0.000,0.023,,0,
 pair-2,2026-12-21,7f52353,check-flat r0 (slow and fast),0.366,0.000,0.018,,,
 pair-2,2026-12-21,7f52353,check-flat mx (slow and fast),0.366,0.000,0.018,,,
 drc-extra-1,2026-12-21,513764b,DRC with the extra rules (hhe),,,,,0,
+release-1,2026-12-21,99181ee,sign-off hhe (whole run),0.324,0.000,0.073,0,0,1316546
+release-1,2026-12-21,99181ee,sign-off hhe_pair r0 (whole run),1.240,0.000,0.023,,0,
+release-1,2026-12-21,99181ee,sign-off hhe_pair mx (whole run),1.236,0.000,0.023,,0,

@@ -1,14 +1,40 @@
 name,figure,value
 hhe,bench_step_cycles,1205
-hhe,cell_area_um2,1.32098e+06
+hhe,cell_area_um2,1.31655e+06
 hhe,core_area_um2,3.50016e+06
 hhe,die_area_um2,3.53222e+06
 hhe,excepted_endpoints,0
-hhe,exceptions,4
-hhe,hold_slack_ns,0.081019
+hhe,exceptions,3
+hhe,hold_slack_ns,0.07303
 hhe,period_ns,7.272
-hhe,power_mw,55.6717
-hhe,setup_slack_ns,0.335545
+hhe,power_mw,55.1123
+hhe,setup_slack_ns,0.324285
 hhe,synth_cells,64171
-hhe,timed_endpoints,50171
-hhe,wire_length_um,5.69647e+06
+hhe,timed_endpoints,61320
+hhe,wire_length_um,5.32844e+06
+hhe_pair-mx,bench_step_cycles,1205
+hhe_pair-mx,cell_area_um2,350.179
+hhe_pair-mx,core_area_um2,7.20323e+06
+hhe_pair-mx,die_area_um2,7.25322e+06
+hhe_pair-mx,excepted_endpoints,0
+hhe_pair-mx,exceptions,3
+hhe_pair-mx,hold_slack_ns,0.023076
+hhe_pair-mx,period_ns,7.272
+hhe_pair-mx,power_mw,110.375
+hhe_pair-mx,setup_slack_ns,1.23625
+hhe_pair-mx,synth_cells,0
+hhe_pair-mx,timed_endpoints,748
+hhe_pair-mx,wire_length_um,37563
+hhe_pair-r0,bench_step_cycles,1205
+hhe_pair-r0,cell_area_um2,371.952
+hhe_pair-r0,core_area_um2,7.20323e+06
+hhe_pair-r0,die_area_um2,7.25322e+06
+hhe_pair-r0,excepted_endpoints,0
+hhe_pair-r0,exceptions,3
+hhe_pair-r0,hold_slack_ns,0.023385
+hhe_pair-r0,period_ns,7.272
+hhe_pair-r0,power_mw,110.38
+hhe_pair-r0,setup_slack_ns,1.24021
+hhe_pair-r0,synth_cells,0
+hhe_pair-r0,timed_endpoints,748
+hhe_pair-r0,wire_length_um,37610.7
