@@ -16,6 +16,10 @@ HHE_NETLIST = $(HHE_SYNTH_DIR)/hhe.v
 HHE_UNITS_REPORT = build/hhe/synth-units/units.txt
 PAIR_NETLIST = build/hhe_pair/synth/hhe_pair.v
 
+# release 1.1: the patched copy of the RTL and its netlist (eco/eco.mk)
+ECO_DESIGN = build/eco/src/design.json
+ECO_NETLIST = build/eco/synth/hhe.v
+
 # The layout flow through placement defines the targets floorplan, place and
 # check-floorplan. Its last database holds the stitched scan chains.
 HHE_PLACED_ODB ?= build/hhe/flow/results/ihp-sg13g2/hhe/base/3_place.odb
@@ -34,6 +38,9 @@ endif
 
 # the pair's layout flow
 include flow/pair.mk
+
+# the functional ECO of release 1.1
+include eco/eco.mk
 
 # the project's own checks, for what sign-off does not judge
 include checks/checks.mk

@@ -9,7 +9,7 @@ YOSYS ?= yosys
 STA ?= sta
 
 # layout views
-HHE_LAYOUT = build/hhe/flow/results/ihp-sg13g2/hhe/base
+HHE_LAYOUT = build/hhe/flow/results/ihp-sg13g2/hhe/$(HHE_VARIANT)
 HHE_FINAL_ODB = $(HHE_LAYOUT)/6_final.odb
 HHE_FINAL_NETLIST = $(HHE_LAYOUT)/6_final.v
 HHE_FINAL_DEF = $(HHE_LAYOUT)/6_final.def

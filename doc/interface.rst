@@ -73,25 +73,54 @@ Registers answer within a few cycles, also while a step runs. Fields marked
 "next step" have a written copy (which reads return) and a working copy that
 is loaded when a step starts.
 
-===================  ========  ======  ==========  ===========================================================
-address              field     access  reset       use
-===================  ========  ======  ==========  ===========================================================
-0x0000 CTRL          0         rw      0           run enable; each strobe tests the current value
-0x0004 STATUS        0         ro      0           busy: a step runs
-\                    1         w1c     0           overrun: a strobe arrived while a step ran
-\                    2         w1c     0           queue drop: a spike was lost to a full spike queue
-0x0008 STEP_COUNT    15:0      ro      0           steps completed since the core's reset
-0x000C STEP_CYCLES   15:0      ro      0           length of the last completed step, strobe pin to last V
-0x0010 INSTANCE      3:0       rw      0           instance id (next step)
-0x0014 THRESHOLD     15:0      rw      0xF600      spike threshold in units of V (next step)
-0x0100 + 32k + 4j    15:0      rw      0           class k (0..3) coefficient j (next step): j = 0 gNa,
-                                                   1 gK, 2 gL, 3 ENa, 4 EK, 5 EL, 6 C/dt (j = 7 unmapped)
-0x0200 + 4k          7:0       rw      0           target compartment of site k (0..15) (next step)
-0x0280 + 4k          23:0      ro      0           stimulus s of site k, sign-extended to 32 bits
-===================  ========  ======  ==========  ===========================================================
+=======================  ========  ======  ==========  ===========================================================
+address                  field     access  reset       use
+=======================  ========  ======  ==========  ===========================================================
+0x0000 CTRL              0         rw      0           run enable; each strobe tests the current value
+0x0004 STATUS            0         ro      0           busy: a step runs
+\                        1         w1c     0           overrun: a strobe arrived while a step ran
+\                        2         w1c     0           queue drop: a spike was lost to a full spike queue
+0x0008 STEP_COUNT        15:0      ro      0           steps completed since the core's reset
+0x000C STEP_CYCLES       15:0      ro      0           length of the last completed step, strobe pin to last V
+0x0010 INSTANCE          3:0       rw      0           instance id (next step)
+0x0014 THRESHOLD         15:0      rw      0xF600      spike threshold in units of V (next step)
+0x0018 STEP_CYCLES_MAX   15:0      wc      0           added in release 1.1: the largest STEP_CYCLES of the steps
+                                                       completed since the core's reset or the last write to this
+                                                       address; a write of any value clears it (OKAY)
+0x0100 + 32k + 4j        15:0      rw      0           class k (0..3) coefficient j (next step): j = 0 gNa,
+                                                       1 gK, 2 gL, 3 ENa, 4 EK, 5 EL, 6 C/dt (j = 7 unmapped)
+0x0200 + 4k              7:0       rw      0           target compartment of site k (0..15) (next step)
+0x0280 + 4k              23:0      ro      0           stimulus s of site k, sign-extended to 32 bits
+=======================  ========  ======  ==========  ===========================================================
 
 Unused bits read as zero. An event that sets a sticky status bit in the same
 cycle as a write of one to that bit leaves it set.
+
+``STEP_CYCLES_MAX`` (added in release 1.1) lets a monitor show that no step
+of a run exceeded the step bound, however seldom it polls. Its access, wc,
+means that reads return the value and that a write of any data with any
+strobes clears it and is answered OKAY. When a step completes, its length
+(the value that ``STEP_CYCLES`` takes at the same clock edge) replaces the
+register if it is larger. The core's reset clears the register. A fabric
+reset alone leaves it: it resets only the bus side, while the engine and its
+steps run on, so the register still covers every step since the host last
+cleared it, including those that ran while the bus side was in reset.
+
+A step completes at the ``clk_core`` edge that is ``STEP_CYCLES`` cycles
+after the edge at which the engine samples its strobe. The core takes a
+register write at the second ``clk_core`` edge after the ``clk_fabric`` edge
+of its handshake (``awvalid`` and ``wvalid`` with both readies), when no other
+request is waiting in the core. A step that completes at the edge where the
+core takes the clearing write counts as after the write, so the register then
+holds that step's length. A read is answered from the register one
+``clk_core`` cycle after the core takes it. A step that completes after a
+read of the register and before the clearing write that follows it is in
+neither value. A monitor that must see every step therefore reads and clears
+the register soon after ``STATUS`` shows that no step is running (a step takes
+over 1,000 cycles), or reads ``STEP_COUNT`` before the read and after the
+write to find a step that fell between.
+
+Before release 1.1 the address was unmapped (DECERR).
 
 Memory windows
 ==============
@@ -142,6 +171,9 @@ strobe with run enable clear                     forwarded, ignored, nothing set
 synaptic packet and accepted strobe, one cycle   the weight goes to the bank that is written during the new step
 spike found while the queue is full              dropped, queue drop set
 read of STEP_COUNT as a step ends                either count may be returned
+write to STEP_CYCLES_MAX and step completion,    the register holds the completing step's length (the step
+one ``clk_core`` cycle                           counts as after the write)
+read of STEP_CYCLES_MAX as a step ends           either value may be returned; a later read includes the step
 write and read waiting together                  the write is taken first
 ===============================================  =================================================================
 
@@ -154,13 +186,14 @@ event                            outcome
 ``rst_core_n`` low, any length   the bus port closes first (no ready, ``awready``/``arready`` low), every
 (a single cycle)                 accepted transaction ends with SLVERR and reads return zero (also one
                                  whose handshake falls on the fabric edge that closes the port); then the macro
-                                 clocks stop and the core clears: configuration, status, step count, sites,
-                                 spike queue, engine; the ring forwards nothing and drops what arrives
+                                 clocks stop and the core clears: configuration, status, step count,
+                                 STEP_CYCLES_MAX, sites, spike queue, engine; the ring forwards nothing
+                                 and drops what arrives
 core reset ends                  the core runs idle; the port opens again within 8 ``clk_fabric`` cycles
                                  after the core has left reset, and a request waiting at that time is taken
 ``rst_fabric_n`` low             the bus side clears its transaction state and drops any transaction;
                                  the core abandons a request it has not answered; configuration, the
-                                 engine, the ring and a running step are untouched
+                                 engine, the ring, a running step and STEP_CYCLES_MAX are untouched
 fabric reset ends                the port opens within 8 ``clk_fabric`` cycles, once the core has
                                  confirmed that no old request is pending, so no old response can answer
                                  a new request

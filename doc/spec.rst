@@ -431,7 +431,8 @@ unit                 function and connections
                      bus memory grant, clock gate enables, spike-compartment voltages for the solve
 ``hhe_hines``        elimination and back-substitution with forwarding, ``hhe_recip``, spike events
 ``hhe_ring``         ring stages, packet decode, spike queue, insertion at the middle stage
-``hhe_config``       core side of the bus: takes requests, registers, working copies, status
+``hhe_config``       core side of the bus: takes requests, registers, working copies, status,
+                     longest step since the last clear (STEP_CYCLES_MAX, release 1.1)
 ``hhe_axi``          AXI4-Lite slave on ``clk_fabric``, request level and tag, port closing
 ``hhe_reset``        reset capture and sequencing, scan bypass
 ===================  =================================================================================

@@ -5,16 +5,20 @@
 HHE_NETLIST ?= build/hhe/synth/hhe.v
 HHE_THREADS = $(or $(TOOL_THREADS),8)
 HHE_WORK ?= $(abspath build/hhe/flow)
-HHE_RESULTS = $(HHE_WORK)/results/ihp-sg13g2/hhe/base
-HHE_OBJECTS = $(HHE_WORK)/objects/ihp-sg13g2/hhe/base
-HHE_REPORTS = $(HHE_WORK)/reports/ihp-sg13g2/hhe/base
+# The release layout is the flow's variant base. The ECO of a later release
+# (eco/eco.mk) writes the variant eco, whose views and hand-off come from the
+# same targets with HHE_VARIANT=eco.
+HHE_VARIANT ?= base
+HHE_RESULTS = $(HHE_WORK)/results/ihp-sg13g2/hhe/$(HHE_VARIANT)
+HHE_OBJECTS = $(HHE_WORK)/objects/ihp-sg13g2/hhe/$(HHE_VARIANT)
+HHE_REPORTS = $(HHE_WORK)/reports/ihp-sg13g2/hhe/$(HHE_VARIANT)
 
 # The netlist and the SDC enter the flow as its synthesis results, and -o
 # keeps the flow from making them again. A new netlist therefore removes
 # 1_synth.odb itself.
 HHE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/hhe/config.mk) WORK_HOME=$(HHE_WORK) \
-    NUM_CORES=$(HHE_THREADS) $(FLOW_TOOLS) \
+    NUM_CORES=$(HHE_THREADS) $(FLOW_TOOLS) FLOW_VARIANT=$(HHE_VARIANT) \
     -o $(HHE_RESULTS)/1_2_yosys.v -o $(HHE_RESULTS)/1_2_yosys.sdc
 
 # outline, macro rows, regions and pins, fixed by the first synthesis
@@ -108,7 +112,7 @@ final: $(HHE_FLOW_INPUTS) $(HHE_STAGE_INPUTS)
 # with several corners loaded the fast view takes the slow clock to output.
 # The views' constraints have no set_driving_cell, whose slow buffer would
 # go into every arc.
-HHE_VIEWS = build/hhe/views
+HHE_VIEWS = build/hhe/views$(if $(filter-out base,$(HHE_VARIANT)),-$(HHE_VARIANT))
 HHE_CORNERS = slow typ fast
 
 .PHONY: views
