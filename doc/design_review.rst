@@ -9,7 +9,10 @@ and the design's own hazards), only faults that could be shown with a failing
 case were kept, and the plan was then fixed. SR-1 to SR-6 are later cases,
 found against the specification, that changed the design. SR-7 to SR-15
 were found by the synthesis, layout, simulation and sign-off runs after the
-plan. They are all kept in the same form.
+plan. SR-16 to SR-19 were found when the release 1.1 change
+(``STEP_CYCLES_MAX``) was read against the requirements and the interface
+document before its patch was final, by simulating each case on the patched
+RTL. They are all kept in the same form.
 
 Names in the last column are runs of the top-level testbench unless they are
 said to be a flow step or sign-off, or are our own checks (``check-*``).
@@ -288,8 +291,81 @@ said to be a flow step or sign-off, or are our own checks (``check-*``).
        budget.
      - Sign-off slack in the shift mode (``scan_en`` to the farthest scan
        enable pin)
+   * - SR-16
+     - moderate
+     - The interface said that, since a step completing with the clearing
+       write counts after it, no step escapes both the value read before the
+       write and the one read after it. A read answers from the register one
+       cycle after its take and the clear acts at the write's take, at least
+       ten core cycles later, so a step that completes in between is in
+       neither value (10 of 51 trials with a read, a clear and a read around
+       a step's end).
+     - The sentence is withdrawn. The interface now states the window and
+       how a monitor that must see every step avoids it (clear soon after
+       ``STATUS`` shows no step running, or compare ``STEP_COUNT``).
+     - ``max_clear`` (clears from three edges before to two after a step's
+       end; a step that ends before the take is gone after the clear)
+   * - SR-17
+     - serious
+     - The first patch changed only the RTL. The model and the cases
+       ``memory`` and ``pair_memory`` still expected DECERR at 0x0018, so
+       the release 1.0 testbench failed on the patched RTL.
+     - The model, the case generator, the cases and the testbench are
+       patched with the RTL (``eco/``). 0x001C replaces 0x0018 among the
+       unmapped addresses, and the model test covers the new register.
+     - ``memory``, ``pair_memory`` and the model tests on the patched copy;
+       every case of the 1.0 testbench on the patched RTL
+   * - SR-18
+     - moderate
+     - The same-cycle rule for a clear and a step's completion could not be
+       placed from the ports, because the interface gave neither the edge at
+       which a step completes nor the edge at which the core takes a write.
+       A testbench could only sweep and watch the outcome flip.
+     - The interface gives both: a step completes ``STEP_CYCLES`` edges after
+       the strobe's sampling edge, and the core takes a write at the second
+       ``clk_core`` edge after its handshake.
+     - ``max_clear`` (fails unless clears land at each offset from two edges
+       before to two after a step's end)
+   * - SR-19
+     - minor
+     - The register row gave the access "ro, wc", and "wc" was defined
+       nowhere, while the bus section says a write to a read-only field is
+       ignored. A write of 0xFFFFFFFF after a step shows the conflict.
+     - The access is wc, defined in the text: reads return the value, and a
+       write of any data with any strobes clears it.
+     - ``max_clear`` (clears with data 0, 0xFFFFFFFF and others, strobes 0,
+       and the byte address 0x001B)
 
 Two concerns could not be shown as faults and stay in the plan's risks: the
 clock tree's insertion delay, which would reach 2.8 to 3 ns with two clock
 gates in series and is the reason the gates are one level deep, and the star
 step, which leaves 45 of the 1,250 cycles with two gate pipelines.
+
+Release 1.1 cases
+=================
+
+Each case of the release 1.1 change was worked on the patched RTL by
+simulation at both phases of ``clk_fabric``. Those that passed are listed
+here with the test that now covers them.
+
+===============================================  ================================================
+case                                             covered by
+===============================================  ================================================
+clearing write and step completion in one cycle  ``max_clear`` (offsets -2 to +2 all hit, with
+                                                 and without a larger value held)
+core reset alone in mid-traffic                  ``max_resets`` (reset in a step with a register
+                                                 read and a memory read in flight, and between
+                                                 steps)
+fabric reset alone in mid-traffic                ``max_resets`` (steps inside and across a fabric
+                                                 reset are counted, a longer value is kept)
+access in the first cycle after a core reset     ``max_first`` (read and clear, value 0)
+access in the first cycle after a fabric reset   ``max_first`` (read and clear, value kept)
+read path at the fabric clock                    ``max_reads`` and ``max_reads_odd`` (both phases,
+                                                 back to back with 16 neighbouring addresses and
+                                                 random reads, ready delays 0 and 2)
+every case of release 1.0                        all 11 earlier runs, which read 0x0018 after each
+                                                 step and compare it with the steps measured
+===============================================  ================================================
+
+One mutant of the new logic can't be killed: a compare of ``>=`` in place
+of ``>`` writes an equal value again, which no port can see.

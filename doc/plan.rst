@@ -656,6 +656,47 @@ the testbench on the same RTL. The star step leaves 45 cycles of the 1,250.
 The sign-off goal still holds the 1,100 of three pipelines, so it stays open
 (hhe design review, SR-7).
 
+Release 1.1 ECO
+===============
+
+Release 1.1 adds ``STEP_CYCLES_MAX`` (hhe interface, Registers) as a
+functional ECO on the routed layout of release 1.0. The 1.0 sources and
+flow stay as they are, and the change is a script on the 1.0 database.
+
+The patched RTL adds 17 registers in ``hhe_config``: the 16-bit maximum and
+a one-bit flag that a read of 0x0018 was taken. Their input cones come from
+a synthesis of the patched RTL, 116 gates for the 16-bit compare, the
+clear and the load. The new address must also stop answering DECERR and
+must drive the read data, which takes 34 gates written by hand: the take
+and the address decode (11), a mask on ``answer_decerr``'s input (1), and
+an AND-OR on each of the 16 low ``rsp_data`` inputs with its select (22).
+That is 167 cells. Two buffers take the new loads of the two register
+outputs that would otherwise exceed the fanout limit of 8, and three clock
+leaf buffers drive the new registers, so the ECO adds 172 cells. We allow
+200.
+
+The nets that the ECO edits are the 167 new cells' outputs and the
+existing nets that gain or lose a pin: the 57 register outputs that the
+cones read, the 17 register inputs that change, and for each new register
+a reset branch, a scan enable branch and a scan link, and the clock leaf
+buffers' inputs, 267 in all once shared nets are counted once. The router
+also moves the wires of neighbours that it must pass, about a third as many
+again in the first run (350 nets rerouted), so the bound is 400. No 1.0 cell
+moves: the 1.0 cells are locked, and only fillers in a window around the
+new cells give way.
+
+Each new register takes the nearest reset branch and scan enable branch of
+the same tree that still has a spare load under the fanout limit of 8. A
+spare clock load lies 40 to 100 um away, which broke the clock slew limit
+of 150 ps (208 ps at the typical corner), so the new registers get three
+leaf buffers of their own, each beside an existing leaf buffer whose input
+net has room. The gates in front of the ``rsp_data`` and ``answer_decerr``
+inputs stand at those registers, so that the late read path keeps its 1.0
+wire and only gains one gate (the first run placed them between their
+loads and missed setup by 0.01 ns). The scan chains, 1,391 or 1,392 registers long, take the
+17 new registers where they pass nearest, so that four end with 1,394
+registers and four with 1,393.
+
 Risks
 =====
 

@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # edit helpers
+# A flat name keeps the brackets of its bus bit escaped, as the database does.
+proc bus_name {name bit {suffix ""}} {
+    return "$name\\\[$bit\\\]$suffix"
+}
+
 proc eco_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -79,7 +84,7 @@ source $::env(ECO_CONE_TCL)
 
 # address decode of STEP_CYCLES_MAX and the register take
 foreach bit {2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-    set addr($bit) [eco_pin_net "u_config.bus_addr\[$bit\]\$_DFF_P_" Q]
+    set addr($bit) [eco_pin_net [bus_name u_config.bus_addr $bit {$_DFF_P_}] Q]
 }
 foreach name {bus_open bus_tag} {
     set q($name) [eco_pin_net "u_config.$name\$_DFF_PP0_" Q]
@@ -88,7 +93,7 @@ foreach name {last_tag answer_pending bus_mem_req answer_read command_write} {
     set q($name) [eco_pin_net "u_config.$name\$_DFFE_PP0P_" Q]
 }
 foreach bit {0 1 2} {
-    set q(wait$bit) [eco_pin_net "u_config.memory_wait\[$bit\]\$_DFF_PP0_" Q]
+    set q(wait$bit) [eco_pin_net [bus_name u_config.memory_wait $bit {$_DFF_PP0_}] Q]
 }
 set q(answer_cycles_max) [eco_pin_net "u_config.answer_cycles_max\$_DFFE_PP0P_" Q]
 foreach name {tag_new idle open_idle take high_zero middle_zero low_ones low_bits hit take_hit_n} {
@@ -113,6 +118,7 @@ set decerr_old [eco_pin_net $decerr D]
 set decerr_new [eco_net eco_decerr_d]
 eco_gate eco_decerr sg13g2_and2_1 [list A $decerr_old B $n(take_hit_n) X $decerr_new]
 eco_connect $decerr_new $decerr D
+set anchor([eco_inst eco_decerr]) [eco_inst $decerr]
 
 # Every register group reads zero for the new address, so the value joins
 # each data bit by an OR at the response register.
@@ -126,13 +132,41 @@ eco_gate eco_read_select sg13g2_and3_1 [list A $n(answer_ready) B $n(keep_read) 
 eco_gate eco_read_select_low sg13g2_buf_2 [list A $n(read_select) X $n(read_select_low)]
 eco_gate eco_read_select_high sg13g2_buf_2 [list A $n(read_select) X $n(read_select_high)]
 for {set bit 0} {$bit < 16} {incr bit} {
-    set register "u_config.rsp_data\[$bit\]\$_DFFE_PP0P_"
+    set register [bus_name u_config.rsp_data $bit {$_DFFE_PP0P_}]
     set select [expr {$bit < 8 ? $n(read_select_low) : $n(read_select_high)}]
     set old [eco_pin_net $register D]
     set new [eco_net eco_rsp_data_d_$bit]
-    set max [eco_pin_net "u_config.step_cycles_max\[$bit\]\$_DFFE_PP0P_" Q]
+    set max [eco_pin_net [bus_name u_config.step_cycles_max $bit {$_DFFE_PP0P_}] Q]
     eco_gate eco_rsp_data_$bit sg13g2_a21o_1 [list A1 $select A2 $max B1 $old X $new]
     eco_connect $new $register D
+    set anchor([eco_inst eco_rsp_data_$bit]) [eco_inst $register]
+}
+
+# Liberty's fanout limit of 8: where the new loads take an existing net over
+# it, they move to a buffer of their own on that net.
+set buffered 0
+foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $eco_new {$inst getITerms}]] {$iterm getNet}]] {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 9} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [lsearch -exact $eco_new [$iterm getInst]] >= 0} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 2} {
+        error "eco: [$net getName] is over the fanout limit with [llength $loads] new load"
+    }
+    set buffer eco_fanout_$buffered
+    set output [eco_net ${buffer}_n]
+    eco_gate $buffer sg13g2_buf_1 [list A $net X $output]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "eco: [llength $loads] new loads of [$net getName] behind $buffer"
+    incr buffered
 }
 puts "eco: [llength $eco_new] cells added"
 
@@ -172,11 +206,20 @@ foreach inst $eco_new {
         }
     }
 }
+# The gates in front of a register's D pin stay at that register, so that
+# the late path keeps its release 1.0 wire.
 foreach inst $eco_new {
-    set place($inst) [list [expr {$fixed_x / $fixed_count}] [expr {$fixed_y / $fixed_count}]]
+    if {[info exists anchor($inst)]} {
+        set place($inst) [centre $anchor($inst)]
+    } else {
+        set place($inst) [list [expr {$fixed_x / $fixed_count}] [expr {$fixed_y / $fixed_count}]]
+    }
 }
 for {set round 0} {$round < 50} {incr round} {
     foreach inst $eco_new {
+        if {[info exists anchor($inst)]} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         foreach cell $neighbours($inst) {
@@ -218,10 +261,10 @@ proc sink_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
 
-# Clocks, resets and scan enables: the nearest net of the same tree that
-# still has a spare load under Liberty's fanout limit of 8.
-set reference "u_config.step_cycles_last\[0\]\$_DFFE_PP0P_"
-foreach pin {CLK RESET_B SCE} {
+# Resets and scan enables: the nearest net of the same tree that still has
+# a spare load under Liberty's fanout limit of 8.
+set reference [bus_name u_config.step_cycles_last 0 {$_DFFE_PP0P_}]
+foreach pin {RESET_B SCE} {
     set root [net_root [eco_pin_net $reference $pin]]
     set roots [dict create]
     set branches($pin) {}
@@ -243,7 +286,7 @@ foreach pin {CLK RESET_B SCE} {
 foreach name $eco_registers {
     set inst [eco_inst $name]
     lassign $place($inst) x y
-    foreach pin {CLK RESET_B SCE} {
+    foreach pin {RESET_B SCE} {
         set best NULL
         set best_distance 1e30
         foreach branch $branches($pin) {
@@ -260,6 +303,56 @@ foreach name $eco_registers {
         eco_connect $best $name $pin
         puts [format "eco: %s/%s on %s, %.0f um away" $name $pin [$best getName] [expr {$best_distance / double($dbu)}]]
     }
+}
+
+# clock leaves
+# A spare load on an existing leaf lies 40 to 100 um away, too far for the
+# clock's slew limit, so the new registers get leaf buffers of their own,
+# in groups of at most six. Each is a sibling of the nearest leaf buffer
+# whose input net has a spare load, and of the same cell.
+set clock_root [net_root [eco_pin_net $reference CLK]]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]
+            && [net_root [[$inst findITerm A] getNet]] eq $clock_root} {
+        lappend leaves $inst
+    }
+}
+set order [lsort -command {apply {{a b} {
+    lassign $::place([eco_inst $a]) ax ay
+    lassign $::place([eco_inst $b]) bx by
+    expr {$ay < $by ? -1 : $ay > $by ? 1 : $ax < $bx ? -1 : $ax > $bx ? 1 : 0}
+}}} $eco_registers]
+set groups [expr {([llength $order] + 5) / 6}]
+for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
+    set x 0
+    set y 0
+    foreach name $members {
+        lassign $place([eco_inst $name]) member_x member_y
+        set x [expr {$x + $member_x / double([llength $members])}]
+        set y [expr {$y + $member_y / double([llength $members])}]
+    }
+    set best NULL
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign [centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance && [sink_count [[$leaf findITerm A] getNet]] < 8} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set buffer eco_clock_$group
+    set output [eco_net ${buffer}_n]
+    eco_gate $buffer [[$best getMaster] getName] [list A [[$best findITerm A] getNet] X $output]
+    $output setSigType CLOCK
+    set place([eco_inst $buffer]) [list [expr {int($x)}] [expr {int($y)}]]
+    foreach name $members {
+        eco_connect $output $name CLK
+    }
+    puts [format "eco: %s beside %s (%.0f um) clocks %d registers" $buffer [$best getName] \
+        [expr {$best_distance / double($dbu)}] [llength $members]]
 }
 
 # scan chains
@@ -298,7 +391,6 @@ proc scan_next {net} {
     return [lindex $found 0]
 }
 
-set clock_root [net_root [eco_pin_net $reference CLK]]
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous NULL

@@ -11,11 +11,12 @@ HANDOFF_COPIES = hhe.lef hhe.v $(foreach corner,$(HHE_CORNERS),hhe_$(corner).lib
 HANDOFF_FILES = hhe.gds $(HANDOFF_COPIES) hhe_pg.v $(foreach mode,$(HANDOFF_MODES),hhe_$(mode).sdc) hhe_pins.csv
 
 # the run behind each file, for the manifest
-HANDOFF_RUNS = 'hhe.gds=make final, stage gds' \
-    'hhe.v=make final, stage 6_report' \
-    'hhe.lef=make views, typ session' \
-    $(foreach corner,$(HHE_CORNERS),'hhe_$(corner).lib=make views, $(corner) session' \
-        'hhe_$(corner).spef=make views, $(corner) session') \
+HANDOFF_LAYOUT_RUN = $(if $(filter eco,$(HHE_VARIANT)),make eco,make final)
+HANDOFF_RUNS = 'hhe.gds=$(HANDOFF_LAYOUT_RUN), stage gds' \
+    'hhe.v=$(HANDOFF_LAYOUT_RUN), stage 6_report' \
+    'hhe.lef=make views HHE_VARIANT=$(HHE_VARIANT), typ session' \
+    $(foreach corner,$(HHE_CORNERS),'hhe_$(corner).lib=make views HHE_VARIANT=$(HHE_VARIANT), $(corner) session' \
+        'hhe_$(corner).spef=make views HHE_VARIANT=$(HHE_VARIANT), $(corner) session') \
     'hhe_pg.v=make handoff, flow/hhe/power_netlist.tcl' \
     $(foreach mode,$(HANDOFF_MODES),'hhe_$(mode).sdc=make handoff, flow/hhe/handoff_sdc.tcl') \
     'hhe_pins.csv=make handoff, scripts/pin_order.py'

@@ -23,8 +23,9 @@ gds = "build/hhe/flow/results/ihp-sg13g2/hhe/eco/6_final.gds"
 start = "build/hhe/flow/results/ihp-sg13g2/hhe/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# the change: 17 registers, the 116 gates of their cones and 34 gates that
-# join them to the bus decode and the read data
+# the change: 17 registers, the 116 gates of their cones, 34 gates that join
+# them to the bus decode and the read data, two fanout buffers and three
+# clock leaf buffers (plan, section Release 1.1 ECO)
 [[goal]]
 figure = "cells_moved"
 max = 0
