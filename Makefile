@@ -128,7 +128,8 @@ signoff:
 	             "hhe_pair-r0 signoff/hhe_pair.toml -D variant=r0 $(filter --record,$(SIGNOFF_BAR))" \
 	             "hhe_pair-mx signoff/hhe_pair.toml -D variant=mx $(filter --record,$(SIGNOFF_BAR))"; do \
 	    set -- $$step; name=$$1; shift; \
-	    case $$name in hhe_pair*) set -- "$$@" -D engine_views=$(ECO_VIEWS) -D engine_report=$(ECO_REPORT);; esac; \
+	    case $$name in hhe_pair*) set -- "$$@" -D design=$(ECO_SRC)/designs/hhe_pair.json \
+	        -D engine_views=$(ECO_VIEWS) -D engine_report=$(ECO_REPORT);; esac; \
 	    $(SIGNOFF) run "$$@" --out build/signoff/$$name | tee build/signoff/$$name.log; \
 	    echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
 	    if [ $$name = hhe_eco ]; then $(MAKE) --no-print-directory pair-arrival-check ENGINE_REPORT=$(ECO_REPORT) >> build/signoff/steps.txt 2>&1; fi; \

@@ -6,7 +6,7 @@
 ECO_WORK = build/eco
 ECO_SRC = $(ECO_WORK)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(shell git ls-files design.json rtl tb model tests)
+ECO_SOURCES = $(shell git ls-files design.json designs/hhe_pair.json rtl tb model tests)
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_RESULTS = $(HHE_WORK)/results/ihp-sg13g2/hhe/eco
 ECO_REGISTERS = u_config\.(step_cycles_max|answer_cycles_max)
@@ -28,6 +28,7 @@ $(ECO_DESIGN): $(ECO_WORK)/source.inputs
 	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	python3 eco/design.py $@ $(ECO_SRC)
+	python3 eco/design.py $(ECO_SRC)/designs/hhe_pair.json $(ECO_SRC)
 
 eco-source: $(ECO_DESIGN)
 

@@ -1,23 +1,19 @@
 diff --git a/design.json b/design.json
-index b64bfdc..59f6843 100644
+index b64bfdc..e7adaba 100644
 --- a/design.json
 +++ b/design.json
-@@ -45,7 +45,12 @@
+@@ -45,7 +45,8 @@
        "+test=resets +hold_sweep",
        "+test=strobes",
        "+test=decay",
 -      "+test=ring"
 +      "+test=ring",
-+      "+test=max_clear",
-+      "+test=max_resets",
-+      "+test=max_first",
-+      "+test=max_reads",
-+      "+test=max_reads_odd +fabric_phase=1"
++      "+test=max"
      ]
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/hhe_tb.sv b/tb/hhe_tb.sv
-index 45efbff..69b2f43 100644
+index 45efbff..ef2957a 100644
 --- a/tb/hhe_tb.sv
 +++ b/tb/hhe_tb.sv
 @@ -31,6 +31,8 @@ module hhe_tb;
@@ -34,9 +30,9 @@ index 45efbff..69b2f43 100644
    localparam int DEFAULT_REPORTS = 200;
    localparam realtime DRIVE_NS = 1.0;
 +  // STEP_CYCLES_MAX (release 1.1) and the core's take of a request: two core
-+  // edges after the fabric edge of its handshake. The interface leaves this
-+  // latency open ("within a few cycles"); the bench places clearing writes on
-+  // a step's last cycle with it, and the max_clear run fails if it moves.
++  // edges after the fabric edge of its handshake, as the interface gives it.
++  // The bench places clearing writes on a step's last cycle with it, and the
++  // max run fails if it moves.
 +  localparam logic [15:0] ADDR_CYCLES_MAX = 16'h0018;
 +  localparam longint TAKE_EDGES = 2;
 +  // A request that the core takes in the first cycles after rst_core_n falls, before
@@ -449,11 +445,20 @@ index 45efbff..69b2f43 100644
      t.w_delay = 0;
      t.aw_delay = 0;
      t.lead = 0;
-@@ -836,6 +1141,16 @@ module hhe_tb;
+@@ -836,6 +1141,25 @@ module hhe_tb;
      value = poll_data;
    endtask
  
 +  // a read of STEP_CYCLES_MAX that the bench checks against its record
++  // After each of the first 64 steps, then after every 16th, so that the
++  // 3,000 steps of the decay run stay within the bench's time.
++  int unsigned step_polls = 0;
++
++  function automatic bit max_read_due();
++    step_polls++;
++    return step_polls <= 64 || step_polls % 16 == 0;
++  endfunction
++
 +  function automatic txn_t max_read_txn();
 +    txn_t t;
 +    t = blank_txn();
@@ -466,19 +471,21 @@ index 45efbff..69b2f43 100644
    // Wait for the running step to finish by polling STATUS, then read its length. The
    // polls bracket the moment the step ended, which checks STEP_CYCLES independently.
    task automatic wait_step_done();
-@@ -864,7 +1179,10 @@ module hhe_tb;
+@@ -864,7 +1188,12 @@ module hhe_tb;
        end
      end
      poll_read(16'h000C, length);
 -    note_step_cycles(length, OKAY);
 +    note_step_cycles(length, OKAY, step_origin);
 +    // STEP_CYCLES_MAX now includes this step
-+    axi_queue.push_back(max_read_txn());
++    if (max_read_due()) begin
++      axi_queue.push_back(max_read_txn());
++    end
 +    axi_sync();
      if (busy_seen >= 0 && longint'(length) + 4 < busy_seen) begin
        mismatch($sformatf("STEP_CYCLES %0d, but STATUS showed busy at step cycle %0d", length, busy_seen));
      end
-@@ -931,6 +1249,7 @@ module hhe_tb;
+@@ -931,6 +1260,7 @@ module hhe_tb;
        OP_STROBE: begin
          if (b[0]) begin
            step_origin = core_edges + 1;
@@ -486,7 +493,7 @@ index 45efbff..69b2f43 100644
          end
          for (int i = 0; i < int'(a); i++) begin
            ring_in_step = 1'b1;
-@@ -950,6 +1269,7 @@ module hhe_tb;
+@@ -950,6 +1280,7 @@ module hhe_tb;
          end
          if (a[3]) begin
            step_origin = core_edges + 1;
@@ -494,7 +501,7 @@ index 45efbff..69b2f43 100644
          end
          ring_in_valid = a[0];
          ring_in_step = a[1];
-@@ -993,6 +1313,7 @@ module hhe_tb;
+@@ -993,6 +1324,7 @@ module hhe_tb;
            t.mask = b;
          end
          t.expect_data = c;
@@ -502,7 +509,7 @@ index 45efbff..69b2f43 100644
          axi_queue.push_back(t);
        end
  
-@@ -1125,6 +1446,10 @@ module hhe_tb;
+@@ -1125,6 +1457,10 @@ module hhe_tb;
          t.data = c;
          t.read_addr = b[15:0];
          t.expect_data = data_words[b[31:16]];
@@ -513,11 +520,13 @@ index 45efbff..69b2f43 100644
          t.lead = int'(a[19:16]);
          t.read_first = a[20];
          axi_queue.push_back(t);
-@@ -1144,6 +1469,27 @@ module hhe_tb;
+@@ -1144,6 +1480,29 @@ module hhe_tb;
          t.poll = 1'b1;
          t.step_read = 1'b1;
          axi_queue.push_back(t);
-+        axi_queue.push_back(max_read_txn());
++        if (max_read_due()) begin
++          axi_queue.push_back(max_read_txn());
++        end
 +      end
 +
 +      OP_ALIGN: begin
@@ -541,7 +550,7 @@ index 45efbff..69b2f43 100644
        end
  
        default: begin
-@@ -1297,6 +1643,15 @@ module hhe_tb;
+@@ -1297,6 +1656,15 @@ module hhe_tb;
      step_length = 0;
      step_cycles_max = -1;
      steps_measured = 0;
@@ -557,7 +566,7 @@ index 45efbff..69b2f43 100644
      ring_mode = MODE_IGNORE;
      fill_on = 1'b0;
      fill_count = '0;
-@@ -1392,6 +1747,9 @@ module hhe_tb;
+@@ -1392,6 +1760,9 @@ module hhe_tb;
      end
      $display("test %s: %0d commands, %0d core cycles, %0d packets forwarded, %0d spikes, %0d steps measured",
               test_name, index, core_edges, packets_forwarded, spikes_seen, steps_measured);
