@@ -90,6 +90,13 @@ front:
 mutants:
 	$(SIGNOFF) run signoff/hhe.toml --only mutants --out build/signoff/hhe.mutants
 
+# the same on release 1.1's patched copy
+front-eco: eco-source
+	$(SIGNOFF) run signoff/hhe_eco.toml --only lock,design,bench,coverage --out build/signoff/hhe_eco.ci
+
+mutants-eco: eco-source
+	$(SIGNOFF) run signoff/hhe_eco.toml --only mutants --out build/signoff/hhe_eco.mutants
+
 early: early-hhe early-pair
 
 early-hhe: $(HHE_PLACED_DEF)
@@ -155,7 +162,7 @@ pair-arrival-check:
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once
 # the bench passes, since every mutant reruns the whole bench.
-CI_STEPS = model front mutants place equiv early-hhe early-pair placement-check
+CI_STEPS = model front mutants front-eco mutants-eco place equiv early-hhe early-pair placement-check
 
 bench_passes = python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/hhe.ci/report.json"))["checks"]["bench"]["status"] != "pass")' 2> /dev/null
 
