@@ -39,6 +39,9 @@ endif
 # the pair's layout flow
 include flow/pair.mk
 
+# two engines stacked at their north edges, for DRC and LVS across that seam
+include flow/north.mk
+
 # the functional ECO of release 1.1
 include eco/eco.mk
 
