@@ -154,13 +154,16 @@ signoff:
 	@grep -q '^hhe_eco: SIGNOFF PASS' build/signoff/steps.txt && ! grep -q 'exit [1-9]' build/signoff/steps.txt
 
 # The pair's constraints carry the engine's clock arrival from a committed
-# run. This holds them to the engine run just made.
+# run. This holds them to the engine run just made. The budgets move with
+# the arrival, and 10 ps is under half of the pair's least margin (hold at
+# the fast corner), so release 1.1 keeps release 1.0's constraints as long
+# as its engine stays within that.
+ARRIVAL_TOLERANCE = 0.010
+
 pair-arrival-check:
-	python3 scripts/engine_arrival.py $(ENGINE_REPORT) --source check \
-	    --out build/signoff/hhe_arrival.tcl > /dev/null
-	@if diff <(sed -n '/^set/,$$p' constraints/hhe_arrival.tcl) <(sed -n '/^set/,$$p' build/signoff/hhe_arrival.tcl) > /dev/null; \
-	then echo "pair-arrival-check: the pair's engine arrivals match this run"; \
-	else echo "pair-arrival-check: exit 1, the pair's engine arrivals differ from this run (make pair-arrival)"; exit 1; fi
+	@python3 scripts/engine_arrival.py $(ENGINE_REPORT) --source check --out build/signoff/hhe_arrival.tcl \
+	    --against constraints/hhe_arrival.tcl --tolerance $(ARRIVAL_TOLERANCE) | tail -1 | sed 's/^/pair-arrival-check: /' ; \
+	test $${PIPESTATUS[0]} = 0 || { echo "pair-arrival-check: exit 1, the pair's engine arrivals differ from this run (make pair-arrival)"; exit 1; }
 
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once

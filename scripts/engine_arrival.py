@@ -70,12 +70,14 @@ def main():
     parser.add_argument("--source", required=True, help="the run's name, as the run records give it")
     parser.add_argument("--out", required=True, help="Tcl fragment to write")
     parser.add_argument("--ports", help="TOML of the pair's port entries to write")
+    parser.add_argument("--against", help="committed arrivals to hold the report to")
+    parser.add_argument("--tolerance", type=float, default=0.0, help="largest difference allowed, ns")
     args = parser.parse_args()
 
     with open(args.report) as handle:
         report = json.load(handle)
-    if report.get("name") != "hhe":
-        sys.exit(f"{args.report} is a report of {report.get('name')}, not of hhe")
+    if report.get("top") != "hhe":
+        sys.exit(f"{args.report} is a report of {report.get('top')}, not of hhe")
     found = arrivals(report["figures"])
     layout = next((digest for path, digest in report.get("inputs", {}).items() if path.endswith("6_final.def")), "unknown")
 
@@ -98,6 +100,25 @@ def main():
             handle.write(port_entries(found, args.source))
     for clock in CLOCKS:
         print(clock, " ".join(f"{corner} {found[clock][corner]:.3f}" for corner in CORNERS))
+
+    if args.against:
+        committed = {}
+        for line in open(args.against):
+            words = line.replace("{", " ").replace("}", " ").split()
+            if words and words[0] in CLOCKS:
+                committed[words[0]] = dict(zip(words[1::2], map(float, words[2::2])))
+        worst, where = 0.0, "none"
+        for clock in CLOCKS:
+            for corner in CORNERS:
+                if corner not in committed.get(clock, {}):
+                    sys.exit(f"{args.against} has no arrival for {clock} {corner}")
+                difference = abs(round(found[clock][corner], 3) - committed[clock][corner])
+                if difference > worst:
+                    worst, where = difference, f"{clock} {corner}"
+        verdict = "within" if worst <= args.tolerance + 1e-9 else "over"
+        print(f"largest difference {worst:.3f} ns ({where}), {verdict} {args.tolerance:.3f} ns")
+        if verdict == "over":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
