@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# edit helpers
+# editing procedures
 # A flat name keeps the brackets of its bus bit escaped, as the database does.
 proc bus_name {name bit {suffix ""}} {
     return "$name\\\[$bit\\\]$suffix"

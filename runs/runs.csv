@@ -36,3 +36,10 @@ drc-extra-1,2026-12-21,513764b,DRC with the extra rules (hhe),,,,,0,
 release-1,2026-12-21,99181ee,sign-off hhe (whole run),0.324,0.000,0.073,0,0,1316546
 release-1,2026-12-21,99181ee,sign-off hhe_pair r0 (whole run),1.240,0.000,0.023,,0,
 release-1,2026-12-21,99181ee,sign-off hhe_pair mx (whole run),1.236,0.000,0.023,,0,
+eco-1,2026-12-21,75e861e,ECO layout (sign-off timing),-0.010,,0.073,,0,
+eco-2,2026-12-21,75e861e + uncommitted ECO script,ECO layout (sign-off timing),0.210,0.000,0.073,,0,
+eco-3,2026-12-21,07e6cb0,sign-off hhe_eco (whole run),0.135,0.000,0.073,0,0,1319020
+eco-3,2026-12-21,07e6cb0,sign-off hhe_pair r0 on the ECO engine (whole run),1.205,0.000,0.023,,0,
+eco-3,2026-12-21,07e6cb0,sign-off hhe_pair mx on the ECO engine (whole run),1.208,0.000,0.023,,0,
+north-1,2026-12-21,540b7e3 + uncommitted stack,DRC and LVS of hhe_north (release 1.0 engine),,,,,0,
+north-2,2026-12-21,622fd85 + uncommitted stack,DRC and LVS of hhe_north (release 1.1 engine),,,,,0,
