@@ -9,6 +9,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(shell git ls-files design.json designs/hhe_pair.json rtl tb model tests)
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_RESULTS = $(HHE_WORK)/results/ihp-sg13g2/hhe/eco
+ECO_START = $(HHE_WORK)/results/ihp-sg13g2/hhe/base
 ECO_REGISTERS = u_config\.(step_cycles_max|answer_cycles_max)
 
 .PHONY: eco eco-source eco-views FORCE
@@ -39,16 +40,16 @@ $(ECO_WORK)/cone.tcl: $(ECO_NETLIST) eco/cone.py checks/netlist.py
 # the ECO on the routed release 1.0 layout, then its report and GDS
 $(ECO_WORK)/layout.inputs: $(ECO_WORK)/cone.tcl FORCE
 	mkdir -p $(@D)
-	sha256sum $(HHE_RESULTS)/6_final.odb $(HHE_RESULTS)/6_final.sdc eco/eco.tcl $(ECO_WORK)/cone.tcl > $@.new
+	sha256sum $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc eco/eco.tcl $(ECO_WORK)/cone.tcl > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 $(ECO_RESULTS)/6_final.def: $(ECO_WORK)/layout.inputs
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(HHE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
-	cp $(HHE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
-	cp $(HHE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(HHE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_CONE_TCL=$(abspath $(ECO_WORK)/cone.tcl) > $(ECO_WORK)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/eco.log; exit 1; }
@@ -58,8 +59,9 @@ $(ECO_RESULTS)/6_final.def: $(ECO_WORK)/layout.inputs
 	test -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.gds
 
 # The release 1.0 layout comes first, from its own flow, unless it is there.
+# Its path is written out, since HHE_VARIANT=eco moves the flow's own.
 eco: $(ECO_DESIGN)
-	test -s $(HHE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final
+	test -s $(ECO_START)/6_final.odb || $(MAKE) --no-print-directory final HHE_VARIANT=base
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
 
 # views of the ECO layout, from the same target as release 1.0's
