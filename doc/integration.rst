@@ -11,10 +11,43 @@ in the hhe interface. How the outline and pins came about is in the
 kaposvar-hhe plan, sections Floorplan and Pins.
 
 Every measured figure below names the run it comes from, by its name in the
-table of runs of the repository. Most come from the release run
-(``release-1``), which rebuilt both levels from a clean clone and ran the
-whole sign-off and our own checks on them. Figures that rest on the typical
-corner alone, such as power and IR drop, are marked (estimate).
+table of runs of the repository. Most come from the release run of release
+1.1 (``release-1.1``), which rebuilt the release 1.0 layout from a clean
+clone, applied the ECO of release 1.1 and ran the whole sign-off and our own
+checks on the ECO engine and on the pair built from its views. Figures that
+rest on the typical corner alone, such as power and IR drop, are marked
+(estimate).
+
+Release 1.1
+===========
+
+Release 1.1 adds one register to release 1.0, ``STEP_CYCLES_MAX`` at 0x0018:
+the longest step since the core's reset or since the host last cleared it
+by a write to that address (hhe interface, section Registers). A fabric
+reset alone keeps it, since the engine's steps go on through it. The
+address answered DECERR before. The change is a functional ECO on the 1.0
+layout, which adds 172 cells and moves none, so the views change as
+follows:
+
+=======================  ======================================================
+view                     against release 1.0
+=======================  ======================================================
+``hhe.lef``              the same, byte for byte: outline, pins, obstructions
+``hhe_pins.csv``         the same, since it is made from the LEF
+``hhe.gds``              172 cells added in the configuration unit, 336 nets
+                         rerouted, fill around them placed again
+``hhe.v``, ``hhe_pg.v``  the 172 new cells: 17 registers, their gates and buffers
+``hhe_*.lib``            new, from the ECO layout, and our Liberty check passes
+                         on them; the mean clock arrival at the registers moved
+                         by at most 7 ps (``clk_fabric``, slow)
+``hhe_*.spef``           new, from the ECO layout
+``hhe_*.sdc``            new, with the reference registers picked on the ECO
+                         layout
+=======================  ======================================================
+
+The chip's floorplan, pins, supply and clock plan need no change. Its
+software gains the register, and a monitor that must see every step reads
+and clears it as the interface describes.
 
 Placing the copies
 ==================
@@ -25,6 +58,16 @@ lies on the west edge of the next, and every ``ring_out_*`` pin touches the
 matching ``ring_in_*`` pin edge to edge. The north edge of the macro has no
 pins, so the two rows face each other with their pinless edges and turn their
 pin edges outwards.
+
+The two rows may abut at their north edges with no gap. Nothing of the
+macro comes closer than 3.15 um to its north edge (TopMetal1 stripe ends),
+and the core's top row, its rail, its cells and the SRAMs' edge cells end
+3.47 to 4.08 um from it. MX keeps every x, so each shape faces its own
+mirror image across the seam, supply against the same supply, and signal
+wires of the two rows stay more than 7 um apart. ``hhe_north`` stacks one
+copy of each row so, and the sign-off DRC and LVS pass on it, as does the
+kit's main deck run flat on a band 20 um each side of the seam
+(``north-2``, on the release 1.1 engine).
 
 Ring pins are 1 x 0.2 um on Metal3, 1.68 um apart, from data bit 0 to bit 39,
 then valid, then step. Each ``ring_out_*`` pin has exactly the y offset of
