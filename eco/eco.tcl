@@ -70,10 +70,6 @@ proc net_pins {} {
     return $pins
 }
 
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-}
 set before [net_pins]
 global_route -start_incremental
 set eco_new {}
