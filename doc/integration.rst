@@ -94,7 +94,7 @@ edge and leaves on the east edge. Both copies of a row have the same
 orientation, so their ring pins meet one to one in either row. The supply
 stripes keep their x. ``hhe_pair`` checks both orientations (variants
 ``r0`` and ``mx``): all 42 ring pins meet and the layout checks pass
-(``release-1``).
+(``release-1.1``).
 
 Abutted pins touch, so the router draws no wire between them and the seam
 nets get no parasitics. ``hhe_pair`` adds a Metal3 wire of 1 um across the
@@ -129,9 +129,9 @@ and the limit is shared between the levels:
 =============================  =====  ==========================  ===================  ================
 level                          share  worst drop                  power                run
 =============================  =====  ==========================  ===================  ================
-``hhe``, TopMetal1 pins down   2.5%   0.070% VDD, 0.060% VSS      55.1 mW, workload    ``release-1``
+``hhe``, TopMetal1 pins down   2.5%   0.070% VDD, 0.060% VSS      55.2 mW, workload    ``release-1.1``
                                       (estimate)                  at typical
-chip TopMetal2, as in the      0.5%   0.159% VDD, 0.146% VSS      55.1 mW per engine   ``release-1``
+chip TopMetal2, as in the      0.5%   0.159% VDD, 0.146% VSS      55.3 mW per engine   ``release-1.1``
 pair                                  (estimate)                  (estimate)
 =============================  =====  ==========================  ===================  ================
 
@@ -159,21 +159,23 @@ the copies' clock pins like any other sink. Inside the macro:
 clock           corner  mean arrival (ns),    latest arrival     skew (ns),
                         sign-off              (ns), own check    own check
 ==============  ======  ====================  =================  ==============
-``clk_core``    slow    1.676                 1.701              0.457
+``clk_core``    slow    1.677                 1.701              0.457
 ``clk_core``    typ     1.074                 not measured       not measured
 ``clk_core``    fast    0.725                 0.676              0.179
-``clk_fabric``  slow    0.564                 0.407              0.016
-``clk_fabric``  typ     0.354                 not measured       not measured
-``clk_fabric``  fast    0.233                 0.174              0.011
+``clk_fabric``  slow    0.571                 0.408              0.016
+``clk_fabric``  typ     0.358                 not measured       not measured
+``clk_fabric``  fast    0.235                 0.174              0.010
 ==============  ======  ====================  =================  ==============
 
-All figures are from ``release-1``. The mean arrival is that of the
+All figures are from ``release-1.1``. The mean arrival is that of the
 registers' clock pins as sign-off measures it, behind the driving cell that
 the constraints put on each clock port. Our own clock check drives the pins
 with an ideal edge and includes the SRAM clock pins, which are among the
 earliest sinks, so its latest arrival can lie below sign-off's mean. The
-registers behind the ring ports lie within 0.153 ns (slow) and 0.069 ns
-(fast) of the mean.
+registers behind the ring ports lie within 0.155 ns (slow) and 0.069 ns
+(fast) of the mean. Against release 1.0 the ECO moved the mean arrival by
+1 ps on ``clk_core`` and by up to 7 ps on ``clk_fabric``, whose tree the
+router touched where it rerouted neighbours of the new cells.
 
 The ring is the reason for the balance between neighbours. A seam path is
 launched by an output register in one copy and captured by an input register
@@ -190,10 +192,10 @@ closed with these margins (own flat check):
 =======  ==========  ==================  =================  ===============
 variant  corner      setup margin (ns)   hold margin (ns)   run
 =======  ==========  ==================  =================  ===============
-``r0``   slow        +5.111              +0.944             ``release-1``
-``r0``   fast        +6.274              +0.344             ``release-1``
-``mx``   slow        +5.102              +0.955             ``release-1``
-``mx``   fast        +6.264              +0.356             ``release-1``
+``r0``   slow        +5.105              +0.951             ``release-1.1``
+``r0``   fast        +6.268              +0.351             ``release-1.1``
+``mx``   slow        +5.102              +0.955             ``release-1.1``
+``mx``   fast        +6.264              +0.356             ``release-1.1``
 =======  ==========  ==================  =================  ===============
 
 Of two neighbours, the chip's tree must therefore deliver ``clk_core`` to
@@ -217,14 +219,14 @@ from the mean clock arrival at its registers. The chip sees the arcs of the
 Liberty views, which include the clock latency. At the slow corner, with
 10 fF on each output and no input slew, the 42 bits span:
 
-=========================================  =============  ======================  ===============
-arc                                        range (ns)     worst port              run
-=========================================  =============  ======================  ===============
-``clk_core`` to ``ring_out_*``, latest     2.10 to 2.24   ``ring_out_data[14]``   ``release-1``
-``clk_core`` to ``ring_out_*``, earliest   2.10 to 2.22   ``ring_out_data[22]``   ``release-1``
-``ring_in_*`` setup                        -0.66 to -0.32 ``ring_in_data[6]``     ``release-1``
-``ring_in_*`` hold                         0.66 to 0.97   ``ring_in_data[9]``     ``release-1``
-=========================================  =============  ======================  ===============
+=========================================  ==============  ======================  ===============
+arc                                        range (ns)      worst port              run
+=========================================  ==============  ======================  ===============
+``clk_core`` to ``ring_out_*``, latest     2.11 to 2.24    ``ring_out_data[14]``   ``release-1.1``
+``clk_core`` to ``ring_out_*``, earliest   2.10 to 2.23    ``ring_out_data[22]``   ``release-1.1``
+``ring_in_*`` setup                        -0.67 to -0.33  ``ring_in_data[6]``     ``release-1.1``
+``ring_in_*`` hold                         0.66 to 0.97    ``ring_in_data[9]``     ``release-1.1``
+=========================================  ==============  ======================  ===============
 
 Each ring port's one cell sits within 26 um of its pin, so a ring input pin
 presents at most 6.7 fF (slow view) and the arcs carry no long wire.
@@ -283,19 +285,23 @@ end.
 chain  flops   ``clk_fabric`` flops,      lockup latches   run
                at the head
 =====  ======  =========================  ===============  ===========
-0      1,391   0                          0                ``release-1``
-1      1,391   0                          0                ``release-1``
-2      1,392   17                         1                ``release-1``
-3      1,391   61                         1                ``release-1``
-4      1,391   18                         1                ``release-1``
-5      1,392   0                          0                ``release-1``
-6      1,391   0                          0                ``release-1``
-7      1,392   0                          0                ``release-1``
+0      1,393   0                          0                ``release-1.1``
+1      1,393   0                          0                ``release-1.1``
+2      1,393   17                         1                ``release-1.1``
+3      1,394   61                         1                ``release-1.1``
+4      1,394   18                         1                ``release-1.1``
+5      1,394   0                          0                ``release-1.1``
+6      1,393   0                          0                ``release-1.1``
+7      1,394   0                          0                ``release-1.1``
 =====  ======  =========================  ===============  ===========
 
-The lengths and lockup latches are from the scan check of ``release-1``.
+The lengths and lockup latches are from the scan check of ``release-1.1``.
 The counts of ``clk_fabric`` flops come from the stitching log of
-``route-3``, which stitched the same netlist with the same script.
+``route-3``, which stitched the same netlist with the same script. The ECO
+of release 1.1 put its 17 ``clk_core`` registers into the chains where they
+pass nearest, between two ``clk_core`` flops: one into chain 2, three each
+into chains 3 and 4 and two into each of the others, so that the chains end
+within one flop of each other.
 
 A chain that holds ``clk_fabric`` flops shifts them first and passes to the
 ``clk_core`` flops through one lockup latch (``sg13g2_dllrq_1``), open while
@@ -371,13 +377,18 @@ Open items
 ===========================  ===================================================  ===============
 item                         state                                                run
 ===========================  ===================================================  ===============
-port buffers of the pair     Sign-off asks for a buffer or pad at each switching  ``release-1``
+port buffers of the pair     Sign-off asks for a buffer or pad at each switching  ``release-1.1``
                              port of ``hhe_pair``. The pair's ports meet the
                              engines' pins, whose own buffers sit inside the
                              macro within 26 um of each pin, as they will in the
                              chip. This stays open as a fault of the command.
-rows back to back            No run has abutted the two rows at their north
-                             edges, and no DRC has covered it.
+metal density                The macro carries no fill, and the kit's density     ``north-1``
+                             rules fail on it alone (Metal1 to Metal5 below 35%,
+                             TopMetal1 below 25%). With the rows back to back
+                             the sparsest windows lie across the seam. The
+                             chip's fill must cover the macros, keeping 1 um
+                             (1.5 um on TopMetal1) from a macro's north edge,
+                             or the macro needs fill of its own.
 row ends                     The ring's path from the east end of one row to
                              the next copy, and a TopMetal2 feed spanning more
                              than two copies, are the chip's and were not run.
