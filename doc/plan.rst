@@ -693,7 +693,10 @@ leaf buffers of their own, each beside an existing leaf buffer whose input
 net has room. The gates in front of the ``rsp_data`` and ``answer_decerr``
 inputs stand at those registers, so that the late read path keeps its 1.0
 wire and only gains one gate (the first run placed them between their
-loads and missed setup by 0.01 ns). The scan chains, 1,391 or 1,392 registers long, take the
+loads and missed setup by 0.01 ns). After routing, timing is repaired on extracted wires with every 1.0 cell
+kept from repair, so that only new cells could be sized or buffered. It
+found no setup or hold miss, so no second round of routing followed. The
+scan chains, 1,391 or 1,392 registers long, take the
 17 new registers where they pass nearest, so that four end with 1,394
 registers and four with 1,393.
 

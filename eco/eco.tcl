@@ -543,6 +543,56 @@ if {[repair_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# timing repair on the touched paths
+# Every cell of release 1.0 is kept from repair, so that only the new cells
+# can be sized or buffered, and a second round of routing follows only if
+# the repair changed a net.
+set ::clock_tree_built 1
+read_sdc $::env(HHE_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set kept {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_new $inst] < 0 && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+set before [net_pins]
+global_route -start_incremental
+repair_timing -setup -hold -verbose
+set repaired {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend repaired $name
+    }
+}
+puts "eco: repair changed [llength $repaired] nets"
+if {[llength $repaired]} {
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach name $repaired {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -verbose 1
+    dict for {name state} $status {
+        [$block findInst $name] setPlacementStatus $state
+    }
+} else {
+    global_route -end_incremental
+}
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+
 # fill
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
