@@ -133,6 +133,8 @@ signoff:
 	@if sha256sum --quiet -c eco/release-1.0.sha256; then echo "release 1.0 layout: rebuilt byte for byte"; \
 	 else echo "release 1.0 layout: exit 1, the DEF differs from release 1.0"; fi >> build/signoff/steps.txt
 	$(MAKE) eco eco-views
+	@if sha256sum --quiet -c eco/release-1.0-lef.sha256; then echo "release 1.1 LEF: release 1.0's byte for byte"; \
+	 else echo "release 1.1 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
 	$(MAKE) pair-final HHE_VARIANT=eco
 	@for step in "hhe_eco signoff/hhe_eco.toml $(SIGNOFF_BAR)" \
 	             "hhe_pair-r0 signoff/hhe_pair.toml -D variant=r0 $(filter --record,$(SIGNOFF_BAR))" \

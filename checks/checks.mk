@@ -16,7 +16,15 @@ HHE_FINAL_DEF = $(HHE_LAYOUT)/6_final.def
 HHE_FINAL_SPEF ?= $(HHE_LAYOUT)/6_final.spef
 HHE_PLACED_DEF ?= $(HHE_LAYOUT)/3_place.def
 HHE_PLACED_NETLIST ?= $(HHE_LAYOUT)/3_place.netlist.v
+# Release 1.1's layout is checked against its own RTL and synthesis, the
+# patched copy under build/eco (eco/eco.mk).
+ifeq ($(HHE_VARIANT),eco)
+HHE_SYNTH_NETLIST = $(ECO_NETLIST)
+XPROP_RTL = $(call design_files,$(ECO_DESIGN))
+else
 HHE_SYNTH_NETLIST = build/hhe/synth/hhe.v
+XPROP_RTL = $(HHE_RTL)
+endif
 PAIR_LAYOUTS = build/hhe_pair/flow/results/ihp-sg13g2/hhe_pair
 
 # The layout netlist is the final one once it exists, the placed one before.
@@ -79,7 +87,7 @@ XPROP_WORK = $(CHECKS_WORK)/xprop
 
 check-xprop: $(XPROP_NETLIST)
 	@status=0; \
-	$(MAKE) --no-print-directory -f $(CHECKS_TOP) sim-xcheck XCHECK_DESIGN="$(HHE_RTL)" XCHECK_LOG=$(XPROP_WORK)/rtl.log || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_TOP) sim-xcheck XCHECK_DESIGN="$(XPROP_RTL)" XCHECK_LOG=$(XPROP_WORK)/rtl.log || status=1; \
 	$(MAKE) --no-print-directory -f $(CHECKS_TOP) sim-xcheck XCHECK_DESIGN="$(XPROP_NETLIST)" XCHECK_LOG=$(XPROP_WORK)/netlist.log || status=1; \
 	echo "result: RTL $$(sed -n 's/^xcheck: //p' $(XPROP_WORK)/rtl.log); $(notdir $(XPROP_NETLIST)) $$(sed -n 's/^xcheck: //p' $(XPROP_WORK)/netlist.log)"; \
 	exit $$status
