@@ -365,7 +365,21 @@ read path at the fabric clock                    ``max_reads`` and ``max_reads_o
                                                  random reads, ready delays 0 and 2)
 every case of release 1.0                        all 11 earlier runs, which read 0x0018 after each
                                                  step and compare it with the steps measured
+each engine of the pair, cleared by a write to   ``pair_steps`` section 6 (each bus port reads
+0x0018                                           zero after a write to 0x0018 with no step
+                                                 running)
 ===============================================  ================================================
 
 One mutant of the new logic can't be killed: a compare of ``>=`` in place
 of ``>`` writes an equal value again, which no port can see.
+
+The pair's bench first left the clear unchecked: its model has no step
+lengths, so it read 0x0018 without comparing, and a mutant that cleared the
+register on every write but its own survived the pair's draw in the
+release run 1.1. The pair's ``pair_steps`` run now reads zero after each
+clearing write with no step running, and the mutant fails it (run record
+"Release run 1.1"). A write to another register that cleared it as well
+would still pass the pair's bench, since a cleared register reads zero
+there too; the engine's bench, which knows every step's length, fails it
+(tried on a copy of the patched RTL with that change: its runs ``phase`` and
+``max`` fail, and the pair's ``pair_steps`` fails on the mutant above).
