@@ -43,3 +43,9 @@ eco-3,2026-12-21,07e6cb0,sign-off hhe_pair r0 on the ECO engine (whole run),1.20
 eco-3,2026-12-21,07e6cb0,sign-off hhe_pair mx on the ECO engine (whole run),1.208,0.000,0.023,,0,
 north-1,2026-12-21,540b7e3 + uncommitted stack,DRC and LVS of hhe_north (release 1.0 engine),,,,,0,
 north-2,2026-12-21,622fd85 + uncommitted stack,DRC and LVS of hhe_north (release 1.1 engine),,,,,0,
+drc-extra-2,2026-12-22,b64a4f8,DRC with the extra rules (hhe_eco),,,,,0,
+release-1.1,2026-12-22,35a78af,sign-off hhe_eco (whole run),0.135,0.000,0.073,0,0,1319023
+release-1.1,2026-12-22,35a78af,sign-off hhe_pair r0 on the ECO engine (whole run),1.205,0.000,0.023,,0,
+release-1.1,2026-12-22,35a78af,sign-off hhe_pair mx on the ECO engine (whole run),1.208,0.000,0.023,,0,
+pair-eco-1,2026-12-22,abc92d3,sign-off hhe_pair r0 on the ECO engine (whole run),1.205,0.000,0.023,,0,
+pair-eco-1,2026-12-22,abc92d3,sign-off hhe_pair mx on the ECO engine (whole run),1.208,0.000,0.023,,0,
