@@ -56,6 +56,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_WORK)/layout.inputs
 	grep '^eco:' $(ECO_WORK)/eco.log | grep -v ' on \| joins '
 	$(HHE_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/final.log; exit 1; }
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
 	test -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.gds
 
 # The release 1.0 layout comes first, from its own flow, unless it is there.

@@ -99,13 +99,17 @@ grt: $(HHE_FLOW_INPUTS) $(HHE_STAGE_INPUTS)
 route: $(HHE_FLOW_INPUTS) $(HHE_STAGE_INPUTS)
 	$(HHE_FLOW) route
 
-# Everything through the final DEF and GDS. The hold ECO on the routed
+# Everything through the final DEF and GDS. The GDS writer dates the file
+# with the time of the run, so its dates are then set to one fixed time
+# (scripts/gds_dates.py), and two runs of one commit give the same file.
+# The hold ECO on the routed
 # layout takes the place of the flow's metal fill step (6_1_fill), which
 # this design does not use, so the final report and GDS follow from it.
 final: $(HHE_FLOW_INPUTS) $(HHE_STAGE_INPUTS)
 	$(HHE_FLOW) route
 	$(HHE_FLOW) run RUN_SCRIPT=$(abspath flow/hhe/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	$(HHE_FLOW) do-6_final.sdc do-6_report do-gds
+	python3 scripts/gds_dates.py $(HHE_RESULTS)/6_final.gds
 	test -s $(HHE_RESULTS)/6_final.def -a -s $(HHE_RESULTS)/6_final.gds
 
 # Timing views: each corner's Liberty and SPEF in a session of its own, since
