@@ -45,6 +45,9 @@ include flow/north.mk
 # the functional ECO of release 1.1
 include eco/eco.mk
 
+# the metal fill of release 1.2
+include fill/fill.mk
+
 # the project's own checks, for what sign-off does not judge
 include checks/checks.mk
 include flow/handoff.mk
@@ -116,14 +119,21 @@ placement-check:
 # time, the engine first since the pair reads its report, then our own
 # checks and the hand-off. Every step runs, and the target fails at the end
 # if any did.
-# Release 1.1: the release 1.0 layout, byte for byte, then its ECO, the
-# pair on the ECO engine's views, the sign-off command, our own checks and
-# the hand-off of the ECO engine. The engine runs under the release bars;
-# the pair can't pass them while its tool row is open, so it runs plain.
-# SIGNOFF_BAR=--record writes the figures that the release bars compare.
-SIGNOFF_BAR ?= --release
+# Release 1.2: the release 1.0 layout and the ECO of release 1.1, each
+# byte for byte, then the fill, the timing with the fill, the pair and the
+# north stack on the filled engine's views, the sign-off command, our own
+# checks and the hand-off of the filled engine. Every level has an open
+# tool row (signoff/pending), so none can pass the release bars, and all
+# run plain; their verdict is then OPEN, which the last line accepts only
+# where nothing but pending rows failed. SIGNOFF_BAR=--record writes the
+# figures that each run's record check compares. The pair variants, the
+# north stack and the timing with the fill run side by side, 4 threads each.
+SIGNOFF_BAR ?=
 ECO_VIEWS = build/hhe/views-eco
-ECO_REPORT = build/signoff/hhe_eco/report.json
+FILL_VIEWS = build/hhe/views-fill
+FILL_REPORT = build/signoff/hhe_fill/report.json
+SIGNOFF_SIDE_THREADS = 4
+lef_is_release_1.0 = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/release-1.0-lef.sha256)"
 
 signoff:
 	$(MAKE) synth synth-pair
@@ -133,27 +143,46 @@ signoff:
 	@if sha256sum --quiet -c eco/release-1.0.sha256; then echo "release 1.0 layout: rebuilt byte for byte"; \
 	 else echo "release 1.0 layout: exit 1, the DEF differs from release 1.0"; fi >> build/signoff/steps.txt
 	$(MAKE) eco eco-views
-	@if sha256sum --quiet -c eco/release-1.0-lef.sha256; then echo "release 1.1 LEF: release 1.0's byte for byte"; \
+	@if sha256sum --quiet -c fill/release-1.1.sha256; then echo "release 1.1 layout: rebuilt byte for byte"; \
+	 else echo "release 1.1 layout: exit 1, the DEF differs from release 1.1"; fi >> build/signoff/steps.txt
+	@if $(call lef_is_release_1.0,$(ECO_VIEWS)/hhe.lef); then echo "release 1.1 LEF: release 1.0's byte for byte"; \
 	 else echo "release 1.1 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
-	$(MAKE) pair-final HHE_VARIANT=eco
-	@for step in "hhe_eco signoff/hhe_eco.toml $(SIGNOFF_BAR)" \
-	             "hhe_pair-r0 signoff/hhe_pair.toml -D variant=r0 $(filter --record,$(SIGNOFF_BAR))" \
-	             "hhe_pair-mx signoff/hhe_pair.toml -D variant=mx $(filter --record,$(SIGNOFF_BAR))"; do \
-	    set -- $$step; name=$$1; shift; \
-	    case $$name in hhe_pair*) set -- "$$@" -D design=$(ECO_SRC)/designs/hhe_pair.json \
-	        -D engine_views=$(ECO_VIEWS) -D engine_report=$(ECO_REPORT);; esac; \
-	    $(SIGNOFF) run "$$@" --out build/signoff/$$name | tee build/signoff/$$name.log; \
-	    echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
-	    if [ $$name = hhe_eco ]; then $(MAKE) --no-print-directory pair-arrival-check ENGINE_REPORT=$(ECO_REPORT) >> build/signoff/steps.txt 2>&1; fi; \
+	$(MAKE) fill fill-views
+	@if $(call lef_is_release_1.0,$(FILL_VIEWS)/hhe.lef); then echo "release 1.2 LEF: release 1.0's byte for byte"; \
+	 else echo "release 1.2 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
+	$(MAKE) pair-final HHE_VARIANT=fill
+	$(MAKE) north NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS))
+	$(SIGNOFF) run signoff/hhe_fill.toml $(SIGNOFF_BAR) --out build/signoff/hhe_fill | tee build/signoff/hhe_fill.log
+	@echo "hhe_fill: $$(tail -n 1 build/signoff/hhe_fill.log)" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory pair-arrival-check ENGINE_REPORT=$(FILL_REPORT) >> build/signoff/steps.txt 2>&1
+	@pair="-D design=$(ECO_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
+	for variant in r0 mx; do \
+	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) -j $(SIGNOFF_SIDE_THREADS) \
+	        --out build/signoff/hhe_pair-$$variant > build/signoff/hhe_pair-$$variant.log 2>&1 & \
+	done; \
+	$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
+	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north NORTH_SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) \
+	    > build/signoff/hhe_north.log 2>&1 & \
+	$(MAKE) --no-print-directory fill-timing CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) > build/signoff/fill-timing.log 2>&1; \
+	echo "fill-timing: exit $$?" >> build/signoff/steps.txt; \
+	wait; \
+	for name in hhe_pair-r0 hhe_pair-mx hhe_north; do \
+	    cat build/signoff/$$name.log; echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
 	done
-	@$(MAKE) --no-print-directory own-checks HHE_VARIANT=eco > build/signoff/own-checks.log 2>&1; \
+	@$(MAKE) --no-print-directory north-seam NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) > build/signoff/north-seam.log 2>&1; \
+	    echo "north-seam: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory own-checks HHE_VARIANT=fill > build/signoff/own-checks.log 2>&1; \
 	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory handoff HHE_VARIANT=eco > build/signoff/handoff.log 2>&1; \
+	@$(MAKE) --no-print-directory handoff HHE_VARIANT=fill > build/signoff/handoff.log 2>&1; \
 	    echo "handoff: exit $$?" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory handoff-check HHE_VARIANT=eco > build/signoff/handoff-check.log 2>&1; \
+	@$(MAKE) --no-print-directory handoff-check HHE_VARIANT=fill > build/signoff/handoff-check.log 2>&1; \
 	    echo "handoff-check: exit $$?" >> build/signoff/steps.txt
 	@cat build/signoff/steps.txt
-	@grep -q '^hhe_eco: SIGNOFF PASS' build/signoff/steps.txt && ! grep -q 'exit [1-9]' build/signoff/steps.txt
+	@grep -Eq '^hhe_fill: SIGNOFF (PASS|OPEN)' build/signoff/steps.txt && \
+	 grep -Eq '^hhe_pair-r0: SIGNOFF (PASS|OPEN)' build/signoff/steps.txt && \
+	 grep -Eq '^hhe_pair-mx: SIGNOFF (PASS|OPEN)' build/signoff/steps.txt && \
+	 grep -Eq '^hhe_north: SIGNOFF (PASS|PARTIAL)' build/signoff/steps.txt && \
+	 ! grep -q 'exit [1-9]' build/signoff/steps.txt
 
 # The pair's constraints carry the engine's clock arrival from a committed
 # run. This holds them to the engine run just made. The budgets move with

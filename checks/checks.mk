@@ -16,9 +16,9 @@ HHE_FINAL_DEF = $(HHE_LAYOUT)/6_final.def
 HHE_FINAL_SPEF ?= $(HHE_LAYOUT)/6_final.spef
 HHE_PLACED_DEF ?= $(HHE_LAYOUT)/3_place.def
 HHE_PLACED_NETLIST ?= $(HHE_LAYOUT)/3_place.netlist.v
-# Release 1.1's layout is checked against its own RTL and synthesis, the
+# Releases 1.1 and 1.2 are checked against their own RTL and synthesis, the
 # patched copy under build/eco (eco/eco.mk).
-ifeq ($(HHE_VARIANT),eco)
+ifneq ($(filter eco fill,$(HHE_VARIANT)),)
 HHE_SYNTH_NETLIST = $(ECO_NETLIST)
 XPROP_RTL = $(call design_files,$(ECO_DESIGN))
 else

@@ -11,7 +11,9 @@ HANDOFF_COPIES = hhe.lef hhe.v $(foreach corner,$(HHE_CORNERS),hhe_$(corner).lib
 HANDOFF_FILES = hhe.gds $(HANDOFF_COPIES) hhe_pg.v $(foreach mode,$(HANDOFF_MODES),hhe_$(mode).sdc) hhe_pins.csv
 
 # the run behind each file, for the manifest
-HANDOFF_LAYOUT_RUN = $(if $(filter eco,$(HHE_VARIANT)),make eco,make final)
+# the layout's own target: the release 1.0 flow, the ECO of 1.1 or the fill of 1.2
+HANDOFF_LAYOUT_TARGET = $(or $(filter eco fill,$(HHE_VARIANT)),final)
+HANDOFF_LAYOUT_RUN = make $(HANDOFF_LAYOUT_TARGET)
 HANDOFF_RUNS = 'hhe.gds=$(HANDOFF_LAYOUT_RUN), stage gds' \
     'hhe.v=$(HANDOFF_LAYOUT_RUN), stage 6_report' \
     'hhe.lef=make views HHE_VARIANT=$(HHE_VARIANT), typ session' \
@@ -31,7 +33,7 @@ ifeq ($(origin HHE_VIEWS),file)
 # first, and a layout newer than the views brings new views. The flow's
 # files get no rules here, so that no check that reads them starts the flow.
 handoff:
-	test -s $(HHE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory final
+	test -s $(HHE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory $(HANDOFF_LAYOUT_TARGET)
 	test $(HANDOFF_VIEWS)/6_final.gds -nt $(HHE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt

@@ -36,3 +36,5 @@ model = ["tb/models/hhe_mem_check_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2
 
 [decks]
 extra_rules = false
+# the kit's density rules, across the seam of two filled engines
+density = true
