@@ -163,6 +163,8 @@ signoff:
 	$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
 	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north NORTH_SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) \
 	    > build/signoff/hhe_north.log 2>&1 & \
+	$(MAKE) --no-print-directory fill-density > build/signoff/fill-density.log 2>&1; \
+	echo "fill-density: exit $$?" >> build/signoff/steps.txt; \
 	$(MAKE) --no-print-directory fill-timing CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) > build/signoff/fill-timing.log 2>&1; \
 	echo "fill-timing: exit $$?" >> build/signoff/steps.txt; \
 	wait; \

@@ -89,3 +89,14 @@ FILL_TIMING_LOGS = $(foreach state,$(FILL_TIMING_STATES),$(foreach corner,$(FILL
 
 fill-timing: $(FILL_TIMING_LOGS) fill/timing_table.py
 	python3 fill/timing_table.py $(FILL_TIMING_LOGS) | tee $(FILL_TIMING)/table.rst
+
+# Density of each fill layer over the die and in its sparsest window, on the
+# filled engine and on the north stack, as figures for the record; the
+# sign-off command's density check judges them.
+.PHONY: fill-density
+fill-density:
+	mkdir -p $(FILL_WORK)
+	$(FILL_PYTHON) scripts/density_windows.py $(FILL_RESULTS)/6_final.gds > $(FILL_WORK)/density.txt
+	seam=$$(awk '$$2 == "north_seam" {print $$3}' $(NORTH_OBJECTS)/layout.tcl); \
+	$(FILL_PYTHON) scripts/density_windows.py $(NORTH_GDS) --across-y $$seam > $(FILL_WORK)/density_north.txt
+	cat $(FILL_WORK)/density.txt $(FILL_WORK)/density_north.txt
