@@ -150,6 +150,8 @@ signoff:
 	$(MAKE) fill fill-views
 	@if $(call lef_is_release_1.0,$(FILL_VIEWS)/hhe.lef); then echo "release 1.2 LEF: release 1.0's byte for byte"; \
 	 else echo "release 1.2 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory fill-unchanged > build/signoff/fill-unchanged.log 2>&1; \
+	    echo "fill-unchanged: exit $$? ($$(tail -n 1 build/signoff/fill-unchanged.log))" >> build/signoff/steps.txt
 	$(MAKE) pair-final HHE_VARIANT=fill
 	$(MAKE) north NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS))
 	$(SIGNOFF) run signoff/hhe_fill.toml $(SIGNOFF_BAR) --out build/signoff/hhe_fill | tee build/signoff/hhe_fill.log

@@ -700,6 +700,132 @@ scan chains, 1,391 or 1,392 registers long, take the
 17 new registers where they pass nearest, so that four end with 1,394
 registers and four with 1,393.
 
+Release 1.2 fill
+================
+
+Release 1.2 adds metal fill to the routed layout of release 1.1 and changes
+nothing else. Without fill the kit's density rules fail on the engine alone
+(run record "First stack of two engines at their north edges": Metal1 to
+Metal5 at 11.9% to 28.3% against a global minimum of 35%, TopMetal1 at
+5.8% against 25%, Activ at 34.48% against 35%). A fill that the chip laid
+over the merged GDS would put metal inside the macro that its Liberty and
+SPEF never saw, and the platform's stock fill rules put fill at the outline
+itself, where two abutted copies would break spacing at the seam. So the
+engine is delivered filled, density-clean and timed with its fill.
+
+The stage (``make fill``, the flow's variant ``fill``) starts from release
+1.1's routed database, runs the fill command with the project's own rules
+file, removes by query every fill shape that breaks a keep-out below,
+checks what stays against every keep-out again, and writes the database.
+Fill shapes are the database's fill objects, so the DEF carries them (its
+FILLS section), the GDS carries them on each layer's filler datatype, and
+the router's extraction counts them. No cell, signal wire or special wire
+changes, and the abstract LEF stays release 1.0's byte for byte.
+
+Rules
+-----
+
+The kit's fill rules on Metal1 to Metal5 are: width at least 1 um and at
+most 5 um, 0.42 um between fill shapes, 0.42 um from fill to other metal
+of the layer; on TopMetal1 width 5 to 10 um, 3 um between fill shapes and
+3 um to other TopMetal1. The density rules ask for a global 35% to 60% on
+Metal1 to Metal5 and 25% to 70% on TopMetal1, and for 25% to 75% in every
+800 x 800 um window on Metal1 to Metal5.
+
+==========  ==================  ===========  ================  ============
+layer       square sizes (um)   fill space   space to other    from the
+                                (um)         shapes (um)       outline (um)
+==========  ==================  ===========  ================  ============
+Metal1-4    5, 4, 3, 2, 1.5, 1  0.6          0.42              1.0
+Metal5      5, 4, 3, 2, 1.5, 1  1.0          0.42              1.0
+TopMetal1   10, 8, 5            3.0          3.0               3.0
+==========  ==================  ===========  ================  ============
+
+* Sizes run from the kit's largest to its smallest width, largest first,
+  so that each smaller size fills only the gaps that the larger ones leave.
+* The space to other shapes is the kit's minimum. A first trial with 1.0 um
+  there and 1.5 um between fill shapes brought Metal2 to 22.8% over the die,
+  under the global minimum.
+* A field of 5 um squares covers 80% of an empty area at 0.6 um spacing and
+  69% at 1.0 um. Metal5 is nearly empty over the SRAMs, which obstruct only
+  Metal1 to Metal4, so its spacing keeps such a field under the window
+  maximum of 75%. Metal1 to Metal4 take no fill over an SRAM and carry
+  rails and wiring everywhere else, so no window of theirs comes near it.
+
+Keep-outs
+---------
+
+**The outline.** In the chip each copy abuts another copy's outline:
+east to west (R0 next to R0, MX next to MX) and north to north (R0 against
+MX). A fill shape d from its outline faces the neighbour's pins and wires,
+which reach the outline, at d, and the neighbour's fill at no less than 2d.
+Fill-to-metal spacing (0.42 um) therefore sets d, and 2d must reach the
+fill spacing (0.42 um). On Metal1 to Metal5 d is 1.0 um, the figure that
+the study of the north seam gave, which clears both with room for the
+chip's own wires at the outline. On TopMetal1 d is 3.0 um, the kit's space
+from TopMetal1 fill to TopMetal1, so that the chip may run TopMetal1 up to
+the outline. The fill command does not keep the rules file's distance from
+the outline (its first run left fill 0.32 um from it), so the stage makes a
+band of that width along each edge a keep-out.
+
+**The SRAMs.** Sign-off counts fill inside a kit SRAM's obstruction as a
+short. The stage reads from each SRAM's LEF the layers that it obstructs,
+Metal1 to Metal4, and keeps fill off the SRAM and 1.0 um around it on those
+layers. Metal5 and TopMetal1, which the SRAMs leave free, take fill over
+them outside the SRAM grid's own stripes.
+
+**Pins.** Each of the 220 signal pin shapes (ring, south edge) keeps
+2.0 um clear of fill on its own layer and on the layers above and below,
+so that neither the port's net nor the abutted neighbour's pin sees fill
+close by. The supply pins are the TopMetal1 stripes of the grid, which keep
+the rules' 3.0 um.
+
+**The grid.** The grid keeps the space to other shapes of the rules file,
+as every other shape does. It sits at a fixed potential, so its coupling to
+fill costs no timing.
+
+**The tightest paths.** The tightest nets were to get more clearance only
+if a run showed that the fill's coupling costs them more than their margin.
+The first fill with the keep-outs above did so: timed on the router's
+extraction, which counts the fill, the worst setup path at the slow corner,
+the compare of ``STEP_CYCLES_MAX`` added in release 1.1, went from +0.096 to
+-0.096 ns. Every path under +0.1 ns ran on nets that the ECO made (36 of
+them, all named ``eco_``) and on three register outputs that the compare
+reads. The ECO's 155 nets now keep the pins' 2.0 um along every wire, on
+their layer and the layers next to it, and the same path loses 0.015 ns
+(run record "Metal fill of the engine"). The pair's ``ring_out_*`` and ``scan_out`` hold margins gain from
+more capacitance on their own data paths, and the flat check after the fill
+shows whether the engine's clock lost more; their nets keep no extra
+clearance.
+
+Activ
+-----
+
+Activ is not a layer of the router's database, and the engine's Activ lies
+0.52 points under its global minimum. Its fill is therefore added to the
+GDS alone, as Activ:filler in the engine's top cell (``fill/activ.py``),
+and only where no cell stands: in the core, 1.2 um or more from every
+cell's outline, which clears each cell's Activ (0.42 um), GatPoly and
+contacts (1.1 um) and NWell (1.0 um) by the kit's fill rules. That space is
+the ring of channels around the SRAMs. Squares of 5, 3, 2 and 1 um stand
+0.6 um apart. The pair and the north stack add margins with little Activ,
+which dilute the engine's figure by about half a point, so the engine
+takes all that room and not just the missing half point.
+
+Extraction and timing
+---------------------
+
+The sign-off command extracts its parasitics from the DEF with the kit's
+extraction rules, and that extraction leaves fill out: the SPEF of the
+filled layout is the same byte for byte as that of release 1.1. The slack,
+power and drop that sign-off reports are therefore without the fill. The
+router's extraction counts fill shapes as the neighbours of the wires that
+they face, and raises the engine's total wire capacitance by 7.6%. It makes
+the hand-off views (Liberty and SPEF at three corners) from the filled
+layout, and ``make fill-timing`` times the engine with it before and after
+the fill, in both modes at the slow and fast corners, in the table that the
+README and the release run record give.
+
 Risks
 =====
 

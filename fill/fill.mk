@@ -100,3 +100,10 @@ fill-density:
 	seam=$$(awk '$$2 == "north_seam" {print $$3}' $(NORTH_OBJECTS)/layout.tcl); \
 	$(FILL_PYTHON) scripts/density_windows.py $(NORTH_GDS) --across-y $$seam > $(FILL_WORK)/density_north.txt
 	cat $(FILL_WORK)/density.txt $(FILL_WORK)/density_north.txt
+
+# The filled DEF against release 1.1's, line for line outside its FILLS
+# section. It stands in for the sign-off command's count of rerouted nets,
+# which counts the fill as one (signoff/pending).
+.PHONY: fill-unchanged
+fill-unchanged:
+	python3 fill/unchanged.py $(FILL_START)/6_final.def $(FILL_RESULTS)/6_final.def

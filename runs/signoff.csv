@@ -25,6 +25,19 @@ hhe_eco,setup_slack_ns,0.13492
 hhe_eco,synth_cells,64381
 hhe_eco,timed_endpoints,61422
 hhe_eco,wire_length_um,5.34472e+06
+hhe_fill,bench_step_cycles,1205
+hhe_fill,cell_area_um2,1.31902e+06
+hhe_fill,core_area_um2,3.50016e+06
+hhe_fill,die_area_um2,3.53222e+06
+hhe_fill,excepted_endpoints,0
+hhe_fill,exceptions,3
+hhe_fill,hold_slack_ns,0.073028
+hhe_fill,period_ns,7.272
+hhe_fill,power_mw,55.194
+hhe_fill,setup_slack_ns,0.13492
+hhe_fill,synth_cells,64381
+hhe_fill,timed_endpoints,61422
+hhe_fill,wire_length_um,5.34472e+06
 hhe_pair-mx,bench_step_cycles,1205
 hhe_pair-mx,cell_area_um2,350.179
 hhe_pair-mx,core_area_um2,7.20323e+06
