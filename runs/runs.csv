@@ -52,3 +52,5 @@ pair-eco-1,2026-12-22,abc92d3,sign-off hhe_pair mx on the ECO engine (whole run)
 fill-1,2026-12-22,db66c59 + uncommitted fill stage,fill of release 1.1 (first complete fill; own extraction with the fill),-0.096,,0.096,,,
 fill-1,2026-12-22,db66c59 + uncommitted fill stage,fill with the ECO's nets kept clear (own extraction with the fill),0.081,,0.096,,,
 fill-record,2026-12-22,3b947b1 (its layout; run on the tree before it),sign-off hhe_fill --record (whole run),0.135,0.000,0.073,0,0,1319023
+pair-fill-record,2026-12-22,001fcbd,sign-off hhe_pair r0 --record on the filled engine (placement slack power exceptions constrained size routing bench),1.262,0.000,0.072,,,371.952
+pair-fill-record,2026-12-22,001fcbd,sign-off hhe_pair mx --record on the filled engine (placement slack power exceptions constrained size routing bench),1.258,0.000,0.071,,,350.18

@@ -44,23 +44,23 @@ hhe_pair-mx,core_area_um2,7.20323e+06
 hhe_pair-mx,die_area_um2,7.25322e+06
 hhe_pair-mx,excepted_endpoints,0
 hhe_pair-mx,exceptions,3
-hhe_pair-mx,hold_slack_ns,0.023114
+hhe_pair-mx,hold_slack_ns,0.071273
 hhe_pair-mx,period_ns,7.272
-hhe_pair-mx,power_mw,110.536
-hhe_pair-mx,setup_slack_ns,1.20842
+hhe_pair-mx,power_mw,110.537
+hhe_pair-mx,setup_slack_ns,1.25765
 hhe_pair-mx,synth_cells,0
 hhe_pair-mx,timed_endpoints,748
-hhe_pair-mx,wire_length_um,37566.9
+hhe_pair-mx,wire_length_um,37565.7
 hhe_pair-r0,bench_step_cycles,1205
-hhe_pair-r0,cell_area_um2,361.066
+hhe_pair-r0,cell_area_um2,371.952
 hhe_pair-r0,core_area_um2,7.20323e+06
 hhe_pair-r0,die_area_um2,7.25322e+06
 hhe_pair-r0,excepted_endpoints,0
 hhe_pair-r0,exceptions,3
-hhe_pair-r0,hold_slack_ns,0.023286
+hhe_pair-r0,hold_slack_ns,0.071559
 hhe_pair-r0,period_ns,7.272
-hhe_pair-r0,power_mw,110.54
-hhe_pair-r0,setup_slack_ns,1.20507
+hhe_pair-r0,power_mw,110.546
+hhe_pair-r0,setup_slack_ns,1.26161
 hhe_pair-r0,synth_cells,0
 hhe_pair-r0,timed_endpoints,748
-hhe_pair-r0,wire_length_um,37590.9
+hhe_pair-r0,wire_length_um,37604.4
