@@ -126,13 +126,14 @@ placement-check:
 # tool row (signoff/pending), so none can pass the release bars, and all
 # run plain; their verdict is then OPEN, which the last line accepts only
 # where nothing but pending rows failed. SIGNOFF_BAR=--record writes the
-# figures that each run's record check compares. The pair variants, the
-# north stack and the timing with the fill run side by side, 4 threads each.
+# figures that each run's record check compares. The levels run one at a
+# time: with the engine's fill, the kit's extra DRC rules, which the pair and
+# the stack run as designs of few cells, take about 10 GB a part, and three
+# levels side by side ran out of memory in the release run 1.2.
 SIGNOFF_BAR ?=
 ECO_VIEWS = build/hhe/views-eco
 FILL_VIEWS = build/hhe/views-fill
 FILL_REPORT = build/signoff/hhe_fill/report.json
-SIGNOFF_SIDE_THREADS = 4
 lef_is_release_1.0 = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/release-1.0-lef.sha256)"
 
 signoff:
@@ -157,22 +158,19 @@ signoff:
 	$(SIGNOFF) run signoff/hhe_fill.toml $(SIGNOFF_BAR) --out build/signoff/hhe_fill | tee build/signoff/hhe_fill.log
 	@echo "hhe_fill: $$(tail -n 1 build/signoff/hhe_fill.log)" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory pair-arrival-check ENGINE_REPORT=$(FILL_REPORT) >> build/signoff/steps.txt 2>&1
+	@$(MAKE) --no-print-directory fill-density > build/signoff/fill-density.log 2>&1; \
+	    echo "fill-density: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory fill-timing > build/signoff/fill-timing.log 2>&1; \
+	    echo "fill-timing: exit $$?" >> build/signoff/steps.txt
 	@pair="-D design=$(ECO_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
 	for variant in r0 mx; do \
-	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) -j $(SIGNOFF_SIDE_THREADS) \
-	        --out build/signoff/hhe_pair-$$variant > build/signoff/hhe_pair-$$variant.log 2>&1 & \
-	done; \
-	$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
-	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north NORTH_SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) \
-	    > build/signoff/hhe_north.log 2>&1 & \
-	$(MAKE) --no-print-directory fill-density > build/signoff/fill-density.log 2>&1; \
-	echo "fill-density: exit $$?" >> build/signoff/steps.txt; \
-	$(MAKE) --no-print-directory fill-timing CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) > build/signoff/fill-timing.log 2>&1; \
-	echo "fill-timing: exit $$?" >> build/signoff/steps.txt; \
-	wait; \
-	for name in hhe_pair-r0 hhe_pair-mx hhe_north; do \
-	    cat build/signoff/$$name.log; echo "$$name: $$(tail -n 1 build/signoff/$$name.log)" >> build/signoff/steps.txt; \
+	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) \
+	        --out build/signoff/hhe_pair-$$variant | tee build/signoff/hhe_pair-$$variant.log; \
+	    echo "hhe_pair-$$variant: $$(tail -n 1 build/signoff/hhe_pair-$$variant.log)" >> build/signoff/steps.txt; \
 	done
+	@$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
+	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north | tee build/signoff/hhe_north.log; \
+	    echo "hhe_north: $$(tail -n 1 build/signoff/hhe_north.log)" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory north-seam NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) > build/signoff/north-seam.log 2>&1; \
 	    echo "north-seam: exit $$?" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory own-checks HHE_VARIANT=fill > build/signoff/own-checks.log 2>&1; \
