@@ -129,8 +129,10 @@ placement-check:
 # figures that each run's record check compares. The levels run one at a
 # time: with the engine's fill, the kit's extra DRC rules, which the pair and
 # the stack run as designs of few cells, take about 10 GB a part, and three
-# levels side by side ran out of memory in the release run 1.2.
+# levels side by side ran out of memory in the release run 1.2. Each level
+# then runs on 3 cores, which bounds the deck parts that run at once.
 SIGNOFF_BAR ?=
+SIGNOFF_LEVEL_THREADS = 3
 ECO_VIEWS = build/hhe/views-eco
 FILL_VIEWS = build/hhe/views-fill
 FILL_REPORT = build/signoff/hhe_fill/report.json
@@ -164,12 +166,12 @@ signoff:
 	    echo "fill-timing: exit $$?" >> build/signoff/steps.txt
 	@pair="-D design=$(ECO_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
 	for variant in r0 mx; do \
-	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) \
+	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) -j $(SIGNOFF_LEVEL_THREADS) \
 	        --out build/signoff/hhe_pair-$$variant | tee build/signoff/hhe_pair-$$variant.log; \
 	    echo "hhe_pair-$$variant: $$(tail -n 1 build/signoff/hhe_pair-$$variant.log)" >> build/signoff/steps.txt; \
 	done
 	@$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
-	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north | tee build/signoff/hhe_north.log; \
+	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north NORTH_SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) | tee build/signoff/hhe_north.log; \
 	    echo "hhe_north: $$(tail -n 1 build/signoff/hhe_north.log)" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory north-seam NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) > build/signoff/north-seam.log 2>&1; \
 	    echo "north-seam: exit $$?" >> build/signoff/steps.txt
