@@ -128,9 +128,12 @@ placement-check:
 # where nothing but pending rows failed. SIGNOFF_BAR=--record writes the
 # figures that each run's record check compares. The levels run one at a
 # time: with the engine's fill, the kit's extra DRC rules, which the pair and
-# the stack run as designs of few cells, take about 10 GB a part, and three
+# the stack run as designs of few cells, take over 5 GB a part, and three
 # levels side by side ran out of memory in the release run 1.2. Each level
-# then runs on 3 cores, which bounds the deck parts that run at once.
+# then runs on 3 cores, which bounds the deck parts that run at once. With
+# the filled engine's run OPEN, the pair and the stack read the engines flat
+# in their decks, which takes longest, so they come last, after our own
+# checks and the hand-off.
 SIGNOFF_BAR ?=
 SIGNOFF_LEVEL_THREADS = 3
 ECO_VIEWS = build/hhe/views-eco
@@ -164,6 +167,14 @@ signoff:
 	    echo "fill-density: exit $$?" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory fill-timing > build/signoff/fill-timing.log 2>&1; \
 	    echo "fill-timing: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory north-seam NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) > build/signoff/north-seam.log 2>&1; \
+	    echo "north-seam: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory own-checks HHE_VARIANT=fill > build/signoff/own-checks.log 2>&1; \
+	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory handoff HHE_VARIANT=fill > build/signoff/handoff.log 2>&1; \
+	    echo "handoff: exit $$?" >> build/signoff/steps.txt
+	@$(MAKE) --no-print-directory handoff-check HHE_VARIANT=fill > build/signoff/handoff-check.log 2>&1; \
+	    echo "handoff-check: exit $$?" >> build/signoff/steps.txt
 	@pair="-D design=$(ECO_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
 	for variant in r0 mx; do \
 	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) -j $(SIGNOFF_LEVEL_THREADS) \
@@ -173,14 +184,6 @@ signoff:
 	@$(MAKE) --no-print-directory north-signoff NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) NORTH_ENGINE_REPORT=$(FILL_REPORT) \
 	    NORTH_SIGNOFF_OUT=build/signoff/hhe_north NORTH_SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) | tee build/signoff/hhe_north.log; \
 	    echo "hhe_north: $$(tail -n 1 build/signoff/hhe_north.log)" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory north-seam NORTH_ENGINE_VIEWS=$(abspath $(FILL_VIEWS)) > build/signoff/north-seam.log 2>&1; \
-	    echo "north-seam: exit $$?" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory own-checks HHE_VARIANT=fill > build/signoff/own-checks.log 2>&1; \
-	    echo "own-checks: exit $$?" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory handoff HHE_VARIANT=fill > build/signoff/handoff.log 2>&1; \
-	    echo "handoff: exit $$?" >> build/signoff/steps.txt
-	@$(MAKE) --no-print-directory handoff-check HHE_VARIANT=fill > build/signoff/handoff-check.log 2>&1; \
-	    echo "handoff-check: exit $$?" >> build/signoff/steps.txt
 	@cat build/signoff/steps.txt
 	@grep -Eq '^hhe_fill: SIGNOFF (PASS|OPEN)' build/signoff/steps.txt && \
 	 grep -Eq '^hhe_pair-r0: SIGNOFF (PASS|OPEN)' build/signoff/steps.txt && \
