@@ -383,3 +383,50 @@ would still pass the pair's bench, since a cleared register reads zero
 there too; the engine's bench, which knows every step's length, fails it
 (tried on a copy of the patched RTL with that change: its runs ``phase`` and
 ``max`` fail, and the pair's ``pair_steps`` fails on the mutant above).
+
+Release 1.2 cases
+=================
+
+Release 1.2 adds fill to release 1.1's routed layout. Each way in which
+fill can break a block that is right without it has a check below, and
+each of our own checks was seen to fail once. The checks of the pair and
+of the north stack by the sign-off command did not end in the release run
+of release 1.2 (run record "Release run 1.2"), so the cases that name
+``hhe_north`` or the pair's density are not yet covered by a finished run;
+the band check across the north seam and the engine's own checks did run.
+
+===============================================  ================================================
+case                                             covered by
+===============================================  ================================================
+fill too close to the outline, breaking spacing  the fill stage's own check of every shape
+across a seam with an abutted copy               against the outline band (it stopped the first
+                                                 run, which left fill 0.32 um from the outline);
+                                                 DRC and density across the north seam
+                                                 (``hhe_north``) and the flat band check
+fill inside an SRAM's obstruction (a short)      the stage's query of each SRAM's obstructed
+                                                 layers and its check of what stays; sign-off
+                                                 DRC and LVS of the engine
+fill touching a wire, pin or grid stripe         sign-off DRC (the kit's fill-to-metal rules)
+                                                 and LVS of the engine
+fill that moves a cell or a wire                 sign-off's frozen table against release 1.1:
+                                                 netlist, placement, base layers, clock tree,
+                                                 pins; goals of 0 added, moved, removed, resized
+                                                 and rerouted
+fill's coupling on the tightest paths            ``make fill-timing`` before and after the fill,
+                                                 both modes, slow and fast (the first fill took
+                                                 the compare of ``STEP_CYCLES_MAX`` to -0.096 ns,
+                                                 so the ECO's nets keep clear of fill); its table
+                                                 script fails on a log that lacks a result
+a sign-off extraction that leaves fill out       the SPEFs of the sign-off extraction with and
+                                                 without fill compared (the same byte for byte);
+                                                 the views and ``make fill-timing`` use the
+                                                 router's extraction, which counts it
+Activ fill against a cell's devices              sign-off DRC (the kit's Activ fill rules in its
+                                                 main deck)
+density on the engine alone, in the pair and     the kit's density rules in sign-off, with
+across the north seam                            ``density = true`` in all three configurations
+two hand-offs of one commit that differ          ``scripts/gds_dates.py --check`` (fails on a
+                                                 file with the run's dates, and on a cut file);
+                                                 two hand-offs from clean clones compared file by
+                                                 file
+===============================================  ================================================

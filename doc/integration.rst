@@ -12,11 +12,87 @@ kaposvar-hhe plan, sections Floorplan and Pins.
 
 Every measured figure below names the run it comes from, by its name in the
 table of runs of the repository. Most come from the release run of release
-1.1 (``release-1.1``), which rebuilt the release 1.0 layout from a clean
-clone, applied the ECO of release 1.1 and ran the whole sign-off and our own
-checks on the ECO engine and on the pair built from its views. Figures that
+1.2 (``release-1.2``), which rebuilt the release 1.0 layout and the ECO of
+release 1.1 from a clean clone, added the fill of release 1.2 and ran the
+sign-off and our own checks on the filled engine and our own flat check on
+the pair built from its views; the sign-off of the pair and of two rows
+back to back did not end in it. The rest come from the
+release run of release 1.1 (``release-1.1``). Figures that
 rest on the typical corner alone, such as power and IR drop, are marked
 (estimate).
+
+Release 1.2
+===========
+
+Release 1.2 delivers the engine filled. Release 1.1's routed layout gains
+metal fill on Metal1 to Metal5 and TopMetal1 and Activ fill, and nothing
+else: no cell is added, moved, removed or resized, and no net is routed
+again (kaposvar-hhe plan, section Release 1.2 fill). The engine alone now
+passes the kit's density rules but one, the global minimum of TopMetal2,
+which is the chip's layer and carries nothing of the engine's.
+
+=======================  ======================================================
+view                     against release 1.1
+=======================  ======================================================
+``hhe.lef``              the same, byte for byte (it is release 1.0's)
+``hhe_pins.csv``         the same, since it is made from the LEF
+``hhe.gds``              fill added: Metal1 to Metal5 and TopMetal1 on the
+                         filler datatype, in a cell of its own, and Activ
+                         filler in the top cell
+``hhe.v``                the same, byte for byte
+``hhe_pg.v``             the same cells and connections
+``hhe_*.lib``            new, from the filled layout, whose extraction counts
+                         the fill
+``hhe_*.spef``           new, from the filled layout, with the fill's share of
+                         each net's capacitance
+``hhe_*.sdc``            new, with the reference registers picked on the
+                         filled layout
+=======================  ======================================================
+
+**The chip's own fill.** The LEF obstructs every layer from Metal1 to
+TopMetal1 over the whole outline, so a fill step that keeps to
+obstructions puts nothing inside a copy. At the outline the engine leaves
+room as follows, and the chip's fill needs only the kit's own spacing to
+what lies beyond:
+
+===============  =====================================  ====================================
+layer            nearest engine fill to the outline     the chip's fill may come to
+===============  =====================================  ====================================
+Metal1-Metal5    1.0 um                                 0.42 um outside the outline, the
+                                                        kit's fill-to-metal space, since the
+                                                        engine's pins reach the outline
+TopMetal1        3.0 um (the grid's stripes end 3.15    the outline: the engine's TopMetal1
+                 um or more from it)                    keeps the kit's 3 um itself
+TopMetal2        none: the chip's layer                 anywhere, as the chip's grid allows
+Activ            inside the core only, 1.2 um from      the outline: the core starts 3.78 um
+                 every cell                             (north, south) and 4.8 um (west,
+                                                        east) inside it
+===============  =====================================  ====================================
+
+Two copies abutted east to west or north to north keep their fill at
+least 2.0 um apart on Metal1 to Metal5 and 6.0 um apart on TopMetal1, and
+each copy's fill at least 1.0 um from the other's pins.
+
+**Timing with the fill.** The sign-off command's extraction leaves fill
+out, so its slack is that of the layout without fill. The views' own
+extraction counts it. The table below, from ``make fill-timing``, sets
+the two side by side on the engine alone.
+
+=====  ======  =====  ===========  ==========  ========================================
+mode   corner  check  before (ns)  after (ns)  worst endpoint after the fill
+=====  ======  =====  ===========  ==========  ========================================
+func   slow    setup  +0.096       +0.081      ``u_config.step_cycles_max[8]`` D
+func   fast    setup  +2.536       +2.512      ``u_axi.rresp[0]`` SCD
+func   slow    hold   +0.218       +0.235      ``u_solve_diag.u_macro/B_DIN[17]``
+func   fast    hold   +0.089       +0.096      ``u_rate_h.u_macro/A_DIN[5]``
+shift  slow    setup  +4.613       +3.740      ``u_gate_m.decay[11]`` SCE
+shift  fast    setup  +14.255      +13.936     ``u_axi.req_wdata[6]`` SCE
+=====  ======  =====  ===========  ==========  ========================================
+
+All from ``release-1.2``. Release 1.2 is not released: the sign-off of the
+pair and of the north stack on the filled engine did not end in its
+release run (run record "Release run 1.2"), so the views above are a
+candidate, not a hand-off.
 
 Release 1.1
 ===========
@@ -65,9 +141,11 @@ and the core's top row, its rail, its cells and the SRAMs' edge cells end
 3.47 to 4.08 um from it. MX keeps every x, so each shape faces its own
 mirror image across the seam, supply against the same supply, and signal
 wires of the two rows stay more than 7 um apart. ``hhe_north`` stacks one
-copy of each row so, and the sign-off DRC and LVS pass on it, as does the
-kit's main deck run flat on a band 20 um each side of the seam
-(``north-2``, on the release 1.1 engine).
+copy of each row so. On the release 1.1 engine the sign-off DRC and LVS
+passed on it (``north-2``); on the filled engine the kit's main deck run
+flat on a band 20 um each side of the seam finds nothing
+(``release-1.2``), and the sign-off command's DRC, LVS and density on the
+stack did not end in that run.
 
 Ring pins are 1 x 0.2 um on Metal3, 1.68 um apart, from data bit 0 to bit 39,
 then valid, then step. Each ``ring_out_*`` pin has exactly the y offset of
@@ -159,23 +237,26 @@ the copies' clock pins like any other sink. Inside the macro:
 clock           corner  mean arrival (ns),    latest arrival     skew (ns),
                         sign-off              (ns), own check    own check
 ==============  ======  ====================  =================  ==============
-``clk_core``    slow    1.677                 1.701              0.457
+``clk_core``    slow    1.677                 1.790              0.453
 ``clk_core``    typ     1.074                 not measured       not measured
-``clk_core``    fast    0.725                 0.676              0.179
-``clk_fabric``  slow    0.571                 0.408              0.016
+``clk_core``    fast    0.725                 0.697              0.164
+``clk_fabric``  slow    0.571                 0.426              0.027
 ``clk_fabric``  typ     0.358                 not measured       not measured
-``clk_fabric``  fast    0.235                 0.174              0.010
+``clk_fabric``  fast    0.235                 0.179              0.013
 ==============  ======  ====================  =================  ==============
 
-All figures are from ``release-1.1``. The mean arrival is that of the
+All figures are from ``release-1.2``. The mean arrival is that of the
 registers' clock pins as sign-off measures it, behind the driving cell that
-the constraints put on each clock port. Our own clock check drives the pins
-with an ideal edge and includes the SRAM clock pins, which are among the
-earliest sinks, so its latest arrival can lie below sign-off's mean. The
-registers behind the ring ports lie within 0.155 ns (slow) and 0.069 ns
-(fast) of the mean. Against release 1.0 the ECO moved the mean arrival by
-1 ps on ``clk_core`` and by up to 7 ps on ``clk_fabric``, whose tree the
-router touched where it rerouted neighbours of the new cells.
+the constraints put on each clock port. Sign-off's extraction leaves the
+fill out, so it is release 1.1's. Our own clock check reads the views'
+parasitics, which count the fill, drives the pins with an ideal edge and
+includes the SRAM clock pins, which are among the earliest sinks, so its
+latest arrival can lie below sign-off's mean. With the fill it lies 89 ps
+later at the slow corner than in release 1.1 (1.701 ns). In our own
+check the registers behind the ring ports lie within 0.094 ns (slow) and
+0.047 ns (fast) of the mean arrival of all sinks. Against release 1.0 the ECO of release 1.1 moved the mean
+arrival by 1 ps on ``clk_core`` and by up to 7 ps on ``clk_fabric``, whose
+tree the router touched where it rerouted neighbours of the new cells.
 
 The ring is the reason for the balance between neighbours. A seam path is
 launched by an output register in one copy and captured by an input register
@@ -192,10 +273,10 @@ closed with these margins (own flat check):
 =======  ==========  ==================  =================  ===============
 variant  corner      setup margin (ns)   hold margin (ns)   run
 =======  ==========  ==================  =================  ===============
-``r0``   slow        +5.105              +0.951             ``release-1.1``
-``r0``   fast        +6.268              +0.351             ``release-1.1``
-``mx``   slow        +5.102              +0.955             ``release-1.1``
-``mx``   fast        +6.264              +0.356             ``release-1.1``
+``r0``   slow        +5.053              +0.972             ``release-1.2``
+``r0``   fast        +6.253              +0.357             ``release-1.2``
+``mx``   slow        +5.044              +0.983             ``release-1.2``
+``mx``   fast        +6.244              +0.368             ``release-1.2``
 =======  ==========  ==================  =================  ===============
 
 Of two neighbours, the chip's tree must therefore deliver ``clk_core`` to
@@ -228,8 +309,12 @@ arc                                        range (ns)      worst port           
 ``ring_in_*`` hold                         0.66 to 0.97    ``ring_in_data[9]``     ``release-1.1``
 =========================================  ==============  ======================  ===============
 
-Each ring port's one cell sits within 26 um of its pin, so a ring input pin
-presents at most 6.7 fF (slow view) and the arcs carry no long wire.
+The arcs are those of release 1.1's views; release 1.2's views were not
+measured so, and our Liberty check holds every one of their 388 arcs within
+8 ps of its own timing of the filled layout (``release-1.2``). Each ring
+port's one cell sits within 26 um of its pin, so a ring input pin presents
+at most 7.1 fF in the slow view of release 1.2, 6.7 fF in release 1.1's
+with no fill, and the arcs carry no long wire.
 
 The output arcs are timed into 10 fF, so each ``ring_in_*`` pin may present
 at most 10 fF to its neighbour. Our Liberty check holds every view to that.
@@ -382,13 +467,17 @@ port buffers of the pair     Sign-off asks for a buffer or pad at each switching
                              engines' pins, whose own buffers sit inside the
                              macro within 26 um of each pin, as they will in the
                              chip. This stays open as a fault of the command.
-metal density                The macro carries no fill, and the kit's density     ``north-1``
-                             rules fail on it alone (Metal1 to Metal5 below 35%,
-                             TopMetal1 below 25%). With the rows back to back
-                             the sparsest windows lie across the seam. The
-                             chip's fill must cover the macros, keeping 1 um
-                             (1.5 um on TopMetal1) from a macro's north edge,
-                             or the macro needs fill of its own.
+TopMetal2 density of the     The engine alone fails the kit's global minimum of   ``release-1.2``
+engine alone                 25% on TopMetal2, which is the chip's layer; the
+                             sign-off command judges it on the block all the
+                             same. In the pair, where a TopMetal2 grid stands
+                             for the chip's, the kit's density deck passes
+                             (53.68%, ``fill-1``). The chip's TopMetal2 grid
+                             and fill must keep its global share above 25%.
+timing with the fill         Sign-off's extraction leaves the fill out, so its    ``release-1.2``
+                             slack is that of the layout without fill. The views
+                             count the fill, and so does the timing before and
+                             after the fill in Release 1.2 above.
 row ends                     The ring's path from the east end of one row to
                              the next copy, and a TopMetal2 feed spanning more
                              than two copies, are the chip's and were not run.
