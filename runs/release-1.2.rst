@@ -33,7 +33,9 @@ pair arrivals            largest difference 0.007 ns (``clk_fabric``, slow), wit
 own checks               all eight pass (exit 0)
 hand-off                 made (exit 0); the manifest names commit ``e3f19c0``
 hand-off checks          Liberty and pin checks on the released files pass (exit 0)
-``hhe_pair`` ``r0``      not ended: stopped in its decks when the session's time ran out
+``hhe_pair`` ``r0``      not ended: stopped at 17:06 in its decks when the session's time
+                         ran out; by then 19 checks had passed, and electrical
+                         (port_buffers) and lvs (inside/hhe) were open on their tool rows
 ``hhe_pair`` ``mx``      not run
 ``hhe_north``            not run
 =======================  ================================================================
@@ -95,19 +97,19 @@ Density
 ``make fill-density`` (each layer's share of the die and of 800 um windows;
 the kit's density rules judge them in sign-off):
 
-==========  ===========  =============  ===========  =============  ==============
-layer       engine, die  engine, lowest north, die   north, lowest  across the seam
-                         window                      window         lowest window
-==========  ===========  =============  ===========  =============  ==============
-Activ       36.45%       33.30%         36.00%       33.02%         33.02%
-Metal1      42.96%       41.15%         42.15%       39.89%         39.89%
-Metal2      37.01%       32.02%         36.17%       31.38%         37.01%
-Metal3      39.47%       31.29%         38.57%       30.64%         36.57%
-Metal4      44.61%       31.76%         43.60%       31.46%         40.00%
-Metal5      47.44%       36.92%         46.38%       36.17%         46.96%
-TopMetal1   45.36%       45.02%         44.75%       43.60%         44.79%
-TopMetal2   0.00%        0.00%          53.56%       53.40%         53.44%
-==========  ===========  =============  ===========  =============  ==============
+==========  ===========  ==============  ===========  =============  ===============
+layer       engine, die  engine, lowest  north, die   north, lowest  across the seam
+                         window                       window         lowest window
+==========  ===========  ==============  ===========  =============  ===============
+Activ       36.45%       33.30%          36.00%       33.02%         33.02%
+Metal1      42.96%       41.15%          42.15%       39.89%         39.89%
+Metal2      37.01%       32.02%          36.17%       31.38%         37.01%
+Metal3      39.47%       31.29%          38.57%       30.64%         36.57%
+Metal4      44.61%       31.76%          43.60%       31.46%         40.00%
+Metal5      47.44%       36.92%          46.38%       36.17%         46.96%
+TopMetal1   45.36%       45.02%          44.75%       43.60%         44.79%
+TopMetal2   0.00%        0.00%           53.56%       53.40%         53.44%
+==========  ===========  ==============  ===========  =============  ===============
 
 The sign-off command's density check on the engine fails only TM2.c
 (TopMetal2, the chip's layer). On the north stack it was not reached in
@@ -130,8 +132,13 @@ engine as a clean black box: their decks read both engines flat, and the
 kit's extra rules run on them, since the pair and the stack hold fewer
 than 10,000 cells of their own. One such part alone took over 11 GB and
 ran for more than an hour on the pair. A separate run of the pair ``r0``'s
-DRC alone (``--only drc``, 3 cores) started at 14:35 had not ended at the
-session's end either. Their LVS can't look into the engine for the same
+DRC alone (``--only drc``, 3 cores) started at 14:35 was still in the
+extra rules' sixth part when it was stopped at 17:06, after 151 minutes.
+In the release run, the pair ``r0`` passed size, structure, equiv, rtl,
+crossings, antenna, placement, grid, parasitics, corners, slack, routing,
+design, clocks, constrained, exceptions, sdc, macros and power before it
+was stopped; its DRC, bench, coverage, mutants, gatesim, IR, levels and
+record had not reported. Their LVS can't look into the engine for the same
 reason (pending tool rows ``hhe_pair:lvs:inside/hhe`` and
 ``hhe_north:lvs:inside/hhe``); the pair's own 8,110 instances, 400 nets and
 336 ports compared clean in a run of its LVS alone.
