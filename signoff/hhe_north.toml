@@ -34,6 +34,9 @@ model = ["tb/models/hhe_mem_check_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/hhe_mem_check_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/models/sram_models.sv"]
 
+# extra_rules = false leaves the kit's extra DRC rules out only in a design
+# of over 10,000 cells of its own. The stack has far fewer, so the command
+# runs them, over both engines flat where the engine's own run is not PASS.
 [decks]
 extra_rules = false
 # the kit's density rules, across the seam of two filled engines
