@@ -394,6 +394,10 @@ of the north stack by the sign-off command did not end in the release run
 of release 1.2 (run record "Release run 1.2"), so the cases that name
 ``hhe_north`` or the pair's density are not yet covered by a finished run;
 the band check across the north seam and the engine's own checks did run.
+A later run of the levels one at a time (run record "The pair and the
+north stack on the filled engine") passed every check of both pair
+variants but DRC and their open rows, and ended DRC in neither, so those
+cases stay uncovered.
 
 ===============================================  ================================================
 case                                             covered by

@@ -91,8 +91,9 @@ shift  fast    setup  +14.255      +13.936     ``u_axi.req_wdata[6]`` SCE
 
 All from ``release-1.2``. Release 1.2 is not released: the sign-off of the
 pair and of the north stack on the filled engine did not end in its
-release run (run record "Release run 1.2"), so the views above are a
-candidate, not a hand-off.
+release run (run record "Release run 1.2"), nor their DRC in a later run
+of the levels one at a time (run record "The pair and the north stack on
+the filled engine"), so the views above are a candidate, not a hand-off.
 
 Release 1.1
 ===========
