@@ -5,7 +5,7 @@ The pair and the north stack on the filled engine
 This run took the sign-off of the pair's two variants and of the north
 stack on the filled engine of release 1.2, which the release run of
 release 1.2 had not reached, one level after another instead of inside
-one ``make signoff``. It ran on 2026-12-22 from 17:40 to 23:00 on a
+one ``make signoff``. It ran on 2026-12-22 from 17:40 to 23:16 on a
 replaced machine (15 cores, 47 GB, no swap), on the files of commit
 ``ff4cc8f`` with an empty ``build/``. The record was written while the
 last DRC part of ``r0`` was still running; what it had not reported by
@@ -68,7 +68,8 @@ The DRC of ``r0`` is not judged in this record. Its largest part
 21:41, without writing its marker file; no kernel message shows it
 killed for memory, so it most likely reached the command's time-out for
 a tool, which the configuration's ``patience`` lengthens. The last part,
-``extra3``, was still running at 23:00. The marker files that the other
+``extra3``, was still running when the run was stopped at 23:16, after
+106 minutes, since the session's time was running out. The marker files that the other
 parts had written by then hold none, but for one rule of the main deck:
 8,192 markers of ``metal1_pin_Offgrid``, half in each engine, all inside
 the kit's SRAMs (pin shapes of the cell ``RM_IHPSG13_1P_BLDRV`` at
@@ -108,7 +109,8 @@ extra1     86 min          6.5 GB
 extra2     123 min         8.8 GB
 extra4     117 min         8.6 GB
 extra5     70 min          9.9 GB
-extra3     over 90 min     10.1 GB
+extra3     over 106 min,   10.1 GB
+           stopped
 extra0     180 min, ended  15.0 GB
            with no report
 =========  ==============  =========================
