@@ -2,6 +2,12 @@ include = ["signoff/hhe_pair.limits.toml"]
 design = "designs/hhe_north.json"
 name = "hhe_north"
 
+# Where the engine's own run is not PASS, the kit's decks read both engines
+# flat, and the largest part of the extra rules ran three hours, the decks'
+# time-out on a large layout, without ending (run record "The pair and the
+# north stack on the filled engine"). Every time-out is tripled.
+patience = 3
+
 # The engine's views and the run that signed them off. For another engine,
 # set both with -D.
 [vars]
