@@ -396,8 +396,11 @@ of release 1.2 (run record "Release run 1.2"), so the cases that name
 the band check across the north seam and the engine's own checks did run.
 A later run of the levels one at a time (run record "The pair and the
 north stack on the filled engine") passed every check of both pair
-variants but DRC and their open rows, and ended DRC in neither, so those
-cases stay uncovered.
+variants but DRC and their open rows, and ended DRC in neither. A run
+of ``r0``'s DRC alone with every time-out tripled (run record "The pair
+r0's DRC on the filled engine") then ended open on one tool row alone,
+markers inside the kit's SRAM cell, with the density rules clean over the
+pair. The cases that name ``hhe_north``, and ``mx``'s DRC, stay uncovered.
 
 ===============================================  ================================================
 case                                             covered by

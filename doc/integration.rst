@@ -94,6 +94,10 @@ pair and of the north stack on the filled engine did not end in its
 release run (run record "Release run 1.2"), nor their DRC in a later run
 of the levels one at a time (run record "The pair and the north stack on
 the filled engine"), so the views above are a candidate, not a hand-off.
+A later run ended the DRC of the pair's ``r0`` alone: every rule and the
+density rules are clean over both engines but a grid rule inside the
+kit's SRAM cell, a listed tool row (run record "The pair r0's DRC on the
+filled engine"); ``mx``'s DRC and the north stack are not yet judged.
 
 Release 1.1
 ===========
