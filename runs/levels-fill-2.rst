@@ -2,16 +2,17 @@
 The pair r0's DRC on the filled engine
 ======================================
 
-This run took the DRC of the pair's variant ``r0`` on the filled engine
-of release 1.2, which run ``levels-fill-1`` had not judged: there, the
+This run took the DRC of the pair's variant ``r0`` on the filled engine of
+release 1.2, which run ``levels-fill-1`` had not judged: there, the
 largest part of the kit's extra rules reached the decks' three-hour
 time-out without ending. The configurations of the pair and of the north
 stack now triple every time-out (``patience = 3``, commit ``a4f8ac6``),
-and this run used them, alone on the machine but for one CI run of
-about 20 minutes at its start. It ran on 2026-12-22 and 23 from 23:40 to
-04:21 (4 h 43 min), on the files of commit ``a4f8ac6``, with the build of run
-``levels-fill-1`` (the same files but for the configurations' comments
-and ``patience``). In the table of runs it is ``levels-fill-2``.
+and this run used them, alone on the machine but for one CI run of about
+20 minutes at its start. It ran on 2026-12-22 and 23 from 23:40 to 04:21
+(4 h 43 min), with a short run of the remaining checks after it, on the
+files of commit ``a4f8ac6``, with the build of run ``levels-fill-1`` (the
+same files but for the configurations' comments and ``patience``). In the
+table of runs it is ``levels-fill-2``.
 
 .. code-block:: text
 
@@ -46,9 +47,23 @@ the database. The verdict is PARTIAL since the run held DRC alone.
 The other checks of ``r0`` on the same files are those of run
 ``levels-fill-1``: 25 passed, electrical and lvs are open on their tool
 rows, and its levels and record checks had not reported when that run
-was stopped. With this run, every check of ``r0`` on the filled engine
-but levels and record has been judged by the command, in two runs of the
-same files rather than one.
+was stopped. Those two ran here too, after the DRC, on the same files
+(the record check with the checks whose figures it reads, and
+``build/signoff/hhe_pair-r0-rec`` and ``-rec2`` as their folders):
+
+.. code-block:: text
+
+    OPEN  levels       0 of 1 items passed, 1 s
+            fail hhe: build/signoff/hhe_fill/report.json says OPEN [open: listed at the block's level]
+    PASS  size, placement, slack, routing, exceptions, constrained, power, bench
+    PASS  record       14 of 14 items passed, 0 s
+    figures: ... power_mw=110.55 period_ns=7.272 setup_slack_ns=1.2616 hold_slack_ns=0.071559 ...
+
+With this run every check of ``r0`` on the filled engine has been judged
+by the command, in three runs of the same files rather than one: all pass
+but DRC, electrical and lvs, open on their tool rows, and levels, open
+since the engine's run is OPEN on its own tool rows. Setup is +1.262 ns
+and hold +0.072 ns (``mx``: +1.258 and +0.071).
 
 What the decks cost
 ===================
