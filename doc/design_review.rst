@@ -400,7 +400,9 @@ variants but DRC and their open rows, and ended DRC in neither. A run
 of ``r0``'s DRC alone with every time-out tripled (run record "The pair
 r0's DRC on the filled engine") then ended open on one tool row alone,
 markers inside the kit's SRAM cell, with the density rules clean over the
-pair. The cases that name ``hhe_north``, and ``mx``'s DRC, stay uncovered.
+pair, and a run of ``mx``'s DRC alone (run record "The pair mx's DRC on
+the filled engine") ended the same way. The cases that name
+``hhe_north`` stay uncovered.
 
 ===============================================  ================================================
 case                                             covered by

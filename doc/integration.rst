@@ -97,7 +97,8 @@ the filled engine"), so the views above are a candidate, not a hand-off.
 A later run ended the DRC of the pair's ``r0`` alone: every rule and the
 density rules are clean over both engines but a grid rule inside the
 kit's SRAM cell, a listed tool row (run record "The pair r0's DRC on the
-filled engine"); ``mx``'s DRC and the north stack are not yet judged.
+filled engine"), and ``mx``'s ended the same way (run record "The pair
+mx's DRC on the filled engine"); the north stack is not yet judged.
 
 Release 1.1
 ===========
