@@ -33,11 +33,18 @@ $(HHE_NETLIST): tools/synth.tcl $(HHE_RTL) $(HHE_SYNTH_SDC)
 	    || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
 
-# The patched RTL of an ECO (eco/eco.mk), synthesized as the release's own.
+# The patched RTL of an ECO (eco/eco.mk, grant/grant.mk), synthesized as the release's own.
 $(ECO_NETLIST): tools/synth.tcl $(ECO_DESIGN) $(HHE_SYNTH_SDC)
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=hhe SYNTH_OUT=$(@D) SYNTH_SDC=$(HHE_SYNTH_SDC) \
 	$(GATESYN) --run-record $(@D)/run-record.json tools/synth.tcl $(call design_files,$(ECO_DESIGN)) > $(@D)/synth.log 2>&1 \
+	    || { tail -40 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
+
+$(GRANT_NETLIST): tools/synth.tcl $(GRANT_DESIGN) $(HHE_SYNTH_SDC)
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=hhe SYNTH_OUT=$(@D) SYNTH_SDC=$(HHE_SYNTH_SDC) \
+	$(GATESYN) --run-record $(@D)/run-record.json tools/synth.tcl $(call design_files,$(GRANT_DESIGN)) > $(@D)/synth.log 2>&1 \
 	    || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log
 
