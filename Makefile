@@ -20,6 +20,10 @@ PAIR_NETLIST = build/hhe_pair/synth/hhe_pair.v
 ECO_DESIGN = build/eco/src/design.json
 ECO_NETLIST = build/eco/synth/hhe.v
 
+# release 1.3: the same for the memory grant (grant/grant.mk)
+GRANT_DESIGN = build/grant/src/design.json
+GRANT_NETLIST = build/grant/synth/hhe.v
+
 # The layout flow through placement defines the targets floorplan, place and
 # check-floorplan. Its last database holds the stitched scan chains.
 HHE_PLACED_ODB ?= build/hhe/flow/results/ihp-sg13g2/hhe/base/3_place.odb
@@ -44,6 +48,9 @@ include flow/north.mk
 
 # the functional ECO of release 1.1
 include eco/eco.mk
+
+# the functional ECO of release 1.3
+include grant/grant.mk
 
 # the metal fill of release 1.2
 include fill/fill.mk
@@ -103,6 +110,13 @@ front-eco: eco-source
 mutants-eco: eco-source
 	$(SIGNOFF) run signoff/hhe_eco.toml --only mutants --out build/signoff/hhe_eco.mutants
 
+# and on release 1.3's, which the filled engine's configuration reads
+front-grant: grant-source
+	$(SIGNOFF) run signoff/hhe_fill.toml --only lock,design,bench,coverage --out build/signoff/hhe_fill.ci
+
+mutants-grant: grant-source
+	$(SIGNOFF) run signoff/hhe_fill.toml --only mutants --out build/signoff/hhe_fill.mutants
+
 early: early-hhe early-pair
 
 early-hhe: $(HHE_PLACED_DEF)
@@ -153,9 +167,10 @@ signoff:
 	 else echo "release 1.1 layout: exit 1, the DEF differs from release 1.1"; fi >> build/signoff/steps.txt
 	@if $(call lef_is_release_1.0,$(ECO_VIEWS)/hhe.lef); then echo "release 1.1 LEF: release 1.0's byte for byte"; \
 	 else echo "release 1.1 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
+	$(MAKE) grant
 	$(MAKE) fill fill-views
-	@if $(call lef_is_release_1.0,$(FILL_VIEWS)/hhe.lef); then echo "release 1.2 LEF: release 1.0's byte for byte"; \
-	 else echo "release 1.2 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
+	@if $(call lef_is_release_1.0,$(FILL_VIEWS)/hhe.lef); then echo "release 1.3 LEF: release 1.0's byte for byte"; \
+	 else echo "release 1.3 LEF: exit 1, the LEF differs from release 1.0's"; fi >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory fill-unchanged > build/signoff/fill-unchanged.log 2>&1; \
 	    echo "fill-unchanged: exit $$? ($$(tail -n 1 build/signoff/fill-unchanged.log))" >> build/signoff/steps.txt
 	$(MAKE) pair-final HHE_VARIANT=fill
@@ -175,7 +190,7 @@ signoff:
 	    echo "handoff: exit $$?" >> build/signoff/steps.txt
 	@$(MAKE) --no-print-directory handoff-check HHE_VARIANT=fill > build/signoff/handoff-check.log 2>&1; \
 	    echo "handoff-check: exit $$?" >> build/signoff/steps.txt
-	@pair="-D design=$(ECO_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
+	@pair="-D design=$(GRANT_SRC)/designs/hhe_pair.json -D engine_views=$(FILL_VIEWS) -D engine_report=$(FILL_REPORT)"; \
 	for variant in r0 mx; do \
 	    $(SIGNOFF) run signoff/hhe_pair.toml -D variant=$$variant $$pair $(SIGNOFF_BAR) -j $(SIGNOFF_LEVEL_THREADS) \
 	        --out build/signoff/hhe_pair-$$variant | tee build/signoff/hhe_pair-$$variant.log; \
@@ -206,7 +221,7 @@ pair-arrival-check:
 # CI: each step runs whatever the others gave. A step that fails counts as
 # open while signoff/pending lists it under its own name. Mutants join once
 # the bench passes, since every mutant reruns the whole bench.
-CI_STEPS = model front mutants front-eco mutants-eco place equiv early-hhe early-pair placement-check
+CI_STEPS = model front mutants front-eco mutants-eco front-grant mutants-grant place equiv early-hhe early-pair placement-check
 
 bench_passes = python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/hhe.ci/report.json"))["checks"]["bench"]["status"] != "pass")' 2> /dev/null
 
@@ -228,5 +243,6 @@ ci:
 	@cat build/ci/steps.txt
 	@! grep -q ' failed' build/ci/steps.txt
 
-.PHONY: model help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants early early-hhe early-pair \
+.PHONY: model help bench synth synth-units synth-pair synth-pipes2 synth-pipes3 equiv views-sdc front mutants front-eco mutants-eco \
+        front-grant mutants-grant early early-hhe early-pair \
         placement-check signoff pair-arrival-check ci

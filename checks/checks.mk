@@ -16,11 +16,15 @@ HHE_FINAL_DEF = $(HHE_LAYOUT)/6_final.def
 HHE_FINAL_SPEF ?= $(HHE_LAYOUT)/6_final.spef
 HHE_PLACED_DEF ?= $(HHE_LAYOUT)/3_place.def
 HHE_PLACED_NETLIST ?= $(HHE_LAYOUT)/3_place.netlist.v
-# Releases 1.1 and 1.2 are checked against their own RTL and synthesis, the
-# patched copy under build/eco (eco/eco.mk).
-ifneq ($(filter eco fill,$(HHE_VARIANT)),)
+# The ECO layouts are checked against their own RTL and synthesis, the
+# patched copies under build/eco (release 1.1, eco/eco.mk) and build/grant
+# (release 1.3 and its fill, grant/grant.mk).
+ifneq ($(filter eco,$(HHE_VARIANT)),)
 HHE_SYNTH_NETLIST = $(ECO_NETLIST)
 XPROP_RTL = $(call design_files,$(ECO_DESIGN))
+else ifneq ($(filter grant fill,$(HHE_VARIANT)),)
+HHE_SYNTH_NETLIST = $(GRANT_NETLIST)
+XPROP_RTL = $(call design_files,$(GRANT_DESIGN))
 else
 HHE_SYNTH_NETLIST = build/hhe/synth/hhe.v
 XPROP_RTL = $(HHE_RTL)

@@ -713,8 +713,8 @@ SPEF never saw, and the platform's stock fill rules put fill at the outline
 itself, where two abutted copies would break spacing at the seam. So the
 engine is delivered filled, density-clean and timed with its fill.
 
-The stage (``make fill``, the flow's variant ``fill``) starts from release
-1.1's routed database, runs the fill command with the project's own rules
+The stage (``make fill``, the flow's variant ``fill``) starts from the
+routed database of the last functional ECO, release 1.3's (below), runs the fill command with the project's own rules
 file, removes by query every fill shape that breaks a keep-out below,
 checks what stays against every keep-out again, and writes the database.
 Fill shapes are the database's fill objects, so the DEF carries them (its
@@ -817,7 +817,8 @@ Extraction and timing
 
 The sign-off command extracts its parasitics from the DEF with the kit's
 extraction rules, and that extraction leaves fill out: the SPEF of the
-filled layout is the same byte for byte as that of release 1.1. The slack,
+filled layout was the same byte for byte as that of release 1.1 (run record
+"Metal fill of the engine"). The slack,
 power and drop that sign-off reports are therefore without the fill. The
 router's extraction counts fill shapes as the neighbours of the wires that
 they face, and raises the engine's total wire capacitance by 7.6%. It makes
@@ -825,6 +826,50 @@ the hand-off views (Liberty and SPEF at three corners) from the filled
 layout, and ``make fill-timing`` times the engine with it before and after
 the fill, in both modes at the slow and fast corners, in the table that the
 README and the release run record give.
+
+Release 1.3 memory grant
+========================
+
+In release 1.1 the sequencer grants a waiting memory access only while it
+is idle and no strobe is in the ring's input or middle stage. With the next
+strobe L-2 or L-1 cycles after a step's own (L the step's length), the
+engine is idle only while that strobe is in one of those stages, so an
+access made during a step waited through the next step as well, and in a
+run at the least spacing through every step of the run. Release 1.3 also
+decides the grant in the done cycle, when the last V write is requested,
+and drops the input-stage term. The access then falls in the cycle after
+the done cycle, which carries no engine request, and the next step's first
+request (the state read one cycle after the step starts) comes a cycle
+later at the earliest. While idle the middle-stage strobe still blocks the
+grant, so an access decided in the cycle before the step starts is served
+in the step's first cycle.
+
+As in release 1.1 the change is a functional ECO (``make grant``, the
+flow's variant ``grant``), here on release 1.1's routed database, with the
+RTL, bench and cases as patches on the patched copy of release 1.1. The
+fill of release 1.2 is laid again over the result. In the netlist the grant
+is a NOR3 in front of ``u_seq.bus_mem_grant`` whose inputs are a NAND2 of
+the request with the gap and middle-strobe terms, the "not idle" term and
+the buffered input-stage strobe. The AND3 that feeds ``u_seq.step_done``
+already forms SOLVE and ``solve_done``. The NOR3 goes, and three gates take
+its place and its output net:
+
+==================  ===================  =========================================
+cell                kind                 function
+==================  ===================  =========================================
+``grant_gap_zero``  ``sg13g2_nor2_1``    both gap bits zero
+``grant_done``      ``sg13g2_nand3_1``   not (done cycle, request and gap zero)
+``grant_next``      ``sg13g2_o21ai_1``   grant = idle term or done-cycle term
+==================  ===================  =========================================
+
+The ECO thus adds 3 cells and removes 1, and moves or resizes none. The
+nets that change are the two new nets, the grant net, and the nets
+that gain or lose a pin: both gap bits, the request, the done-cycle term,
+the NAND2 and "not idle" terms, and the input-stage strobe's buffer, 10 in
+all, so the bounds are 3, 1 and 10. The new cells stand within 10 um of the
+old gate, the request gains its eighth load, within the fanout limit of 8,
+and every grant path has about 3 ns of setup margin, so no repair follows.
+The sign-off equivalence check proves the result equal to the patched RTL.
 
 Risks
 =====

@@ -1,10 +1,11 @@
-# Release 1.2: metal fill on the routed layout of release 1.1, as a stage
-# after its ECO. It adds fill shapes alone: no cell, signal wire or special
-# wire changes. The root Makefile includes this after eco/eco.mk.
+# Metal fill (release 1.2) on the routed layout of the last functional ECO
+# (release 1.3, grant/grant.mk), as a stage after it. It adds fill shapes
+# alone: no cell, signal wire or special wire changes. The root Makefile
+# includes this after grant/grant.mk.
 
 FILL_WORK = build/fill
 FILL_RESULTS = $(HHE_WORK)/results/ihp-sg13g2/hhe/fill
-FILL_START = $(ECO_RESULTS)
+FILL_START = $(GRANT_RESULTS)
 FILL_RULES = fill/rules.json
 # Activ has no layer in the router's database: its fill goes into the GDS
 # alone, by a script on the layout reader's Python module.
@@ -42,7 +43,7 @@ $(FILL_RESULTS)/6_final.def: $(FILL_WORK)/layout.inputs scripts/gds_dates.py fil
 
 # The ECO layout comes first, from its own stage, unless it is there.
 fill:
-	test -s $(FILL_START)/6_final.odb || $(MAKE) --no-print-directory eco
+	test -s $(FILL_START)/6_final.odb || $(MAKE) --no-print-directory grant
 	$(MAKE) --no-print-directory $(FILL_RESULTS)/6_final.def
 
 # views of the filled layout, from the same target as the earlier releases'
@@ -50,7 +51,7 @@ fill-views:
 	$(MAKE) --no-print-directory views HHE_VARIANT=fill
 
 # Timing with the fill. The sign-off extraction leaves fill shapes out, so
-# this extracts the layout before the fill (release 1.1's) and after it
+# this extracts the layout before the fill (the ECO's) and after it
 # with the router's extraction, which counts them, scales each to the slow
 # and fast corners as the views do, and times both modes at both corners.
 # The table sets the worst setup and hold of each against the other.
@@ -101,7 +102,7 @@ fill-density:
 	$(FILL_PYTHON) scripts/density_windows.py $(NORTH_GDS) --across-y $$seam > $(FILL_WORK)/density_north.txt
 	cat $(FILL_WORK)/density.txt $(FILL_WORK)/density_north.txt
 
-# The filled DEF against release 1.1's, line for line outside its FILLS
+# The filled DEF against the ECO's, line for line outside its FILLS
 # section. It stands in for the sign-off command's count of rerouted nets,
 # which counts the fill as one (signoff/pending).
 .PHONY: fill-unchanged

@@ -1,4 +1,4 @@
-# release 1.2: metal fill on the routed release 1.1 layout
+# release 1.2: metal fill on the routed layout of the last functional ECO
 #
 # Fill on Metal1 to Metal5 and TopMetal1, written into the database as fill
 # shapes, so that the DEF, the GDS and the extraction all carry it. No cell,

@@ -1,5 +1,5 @@
 include = "signoff/hhe.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/grant/src/design.json"
 name = "hhe_fill"
 
 # The decay run on the routed netlist takes about 1,250 s, over the default
@@ -14,20 +14,22 @@ related_clocks = [["clk_core", "clk_fabric"]]
 # related, so the netlist has no crossing to list.
 
 [files]
-synth = "build/eco/synth/hhe.v"
+synth = "build/grant/synth/hhe.v"
 def = "build/hhe/flow/results/ihp-sg13g2/hhe/fill/6_final.def"
 gds = "build/hhe/flow/results/ihp-sg13g2/hhe/fill/6_final.gds"
 
-# Release 1.2 adds metal fill to the routed layout of release 1.1 and
-# changes nothing else: no cell is added, moved, removed or resized, and no
-# signal net is routed again (plan, section Release 1.2 fill).
+# The delivered engine is release 1.1's routed layout with the memory grant
+# ECO of release 1.3 (three gates in, one out, ten nets routed again) and
+# the metal fill of release 1.2 over it (plan, sections Release 1.3 memory
+# grant and Release 1.2 fill). The fill itself changes no cell and no net,
+# which make fill-unchanged holds.
 [frozen]
 start = "build/hhe/flow/results/ihp-sg13g2/hhe/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "base_layers", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 3
 
 [[goal]]
 figure = "cells_moved"
@@ -35,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
@@ -43,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 10
 
 # modes, the main one first
 [[mode]]
