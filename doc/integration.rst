@@ -352,8 +352,9 @@ and a core reset of one core cycle is enough. At power-up the chip should:
    ``rst_fabric_n`` in any cycle. A copy in core reset forwards nothing on
    the ring and drops what arrives, so no strobe may enter the ring until
    every copy has left reset.
-4. Wait for the bus ports. Each opens within 8 ``clk_fabric`` cycles once its
-   core has left reset and confirmed that no old request is pending.
+4. Wait for the bus ports. Each opens, and takes a waiting request, at the
+   latest 8 ``clk_fabric`` cycles after the edge at which its ``rst_core_n``
+   is high again (edge r in the engine specification, section Memory pins).
 5. Write each copy's instance id, then set run enable.
 
 A core reset closes the bus port first and ends every accepted transaction

@@ -56,7 +56,9 @@ The bus
 
 The slave takes one transaction at a time. A write needs both its address and
 its data: ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle
-when both valids are high and the port is free. When a read and a write are
+when both valids are high and the port is free. A free port takes a request
+at the second ``clk_fabric`` edge at which its valids (both, for a write)
+are high. When a read and a write are
 waiting at once, the write is taken first. The response stays valid until the
 master takes it. Bits 1:0 of an address are ignored.
 
@@ -69,7 +71,8 @@ written in registers and memories alike.
 Registers
 =========
 
-Registers answer within a few cycles, also while a step runs. Fields marked
+A register access is answered within 3 ``clk_fabric`` cycles of its
+handshake, also while a step runs. Fields marked
 "next step" have a written copy (which reads return) and a working copy that
 is loaded when a step starts.
 
@@ -107,7 +110,7 @@ steps run on, so the register still covers every step since the host last
 cleared it, including those that ran while the bus side was in reset.
 
 A step completes at the ``clk_core`` edge that is ``STEP_CYCLES`` cycles
-after the edge at which the engine samples its strobe. The core takes a
+after the edge at which the strobe is at the ``ring_in_step`` pin (edge n). The core takes a
 register write at the second ``clk_core`` edge after the ``clk_fabric`` edge
 of its handshake (``awvalid`` and ``wvalid`` with both readies), when no other
 request is waiting in the core. A step that completes at the edge where the
@@ -143,16 +146,22 @@ of a staging register. A write to a high half fills the staging register's
 high half (the bytes that ``wstrb`` selects) and then writes all 64 bits of it
 to that word, even with no strobe bit set, so the host writes the low half
 first. The four 64-bit memories share the one staging register. Reading either half reads the memory. The staging
-register is cleared by a core reset.
+register is cleared by a core reset, and a fabric reset leaves it as it is.
 
 Memory accesses wait while a step runs and are served once the step is done,
-so a step never stretches. A low-half write of a 64-bit window touches only
+so a step never stretches. An access that waits through a step is served in
+the cycle after the step's done cycle, before the first memory access of
+any later step, whatever the spacing of the strobes, so no access waits
+longer than one step. A low-half write of a 64-bit window touches only
 the staging register and is answered at once, also during a step. Bytes of a
 high-half write that ``wstrb`` leaves out come from the staging register, not
-from the memory word. A memory access that the core has taken before the
-strobe reaches the ring's middle stage completes before the engine's first
-memory access. A read made during a step therefore returns the value after
-that step.
+from the memory word. With the handshake of a memory access at
+``clk_fabric`` edge F and a strobe that starts a step at the ``ring_in_step``
+pin at edge n, an access with F <= n-2 completes before the step and a later
+one waits for it, when no other access is waiting in the core. A read made
+during a step therefore returns the value after that step, and a write made
+during a step is seen by the next one, also when its strobe follows at the
+least spacing (L-2 cycles after the step's own, with L the step's length).
 
 Where requests meet
 ===================
@@ -160,7 +169,10 @@ Where requests meet
 ===============================================  =================================================================
 case                                             outcome
 ===============================================  =================================================================
-memory access during a step                      waits; served after the last V write of the step
+memory access during a step                      waits; served in the cycle after the last V write of the step,
+                                                 before the next step's first memory access
+read of a STIMULUS register in the first 20      the old or the new s
+cycles of a step
 configuration write and accepted strobe          a write that the core takes in the strobe's load cycle or later
                                                  takes effect at the next accepted strobe
 run enable write and strobe                      the core's run enable changes before the write's response;
@@ -183,20 +195,23 @@ Resets
 ===============================  =============================================================================
 event                            outcome
 ===============================  =============================================================================
-``rst_core_n`` low, any length   the bus port closes first (no ready, ``awready``/``arready`` low), every
-(a single cycle)                 accepted transaction ends with SLVERR and reads return zero (also one
+``rst_core_n`` low, any length   the bus port closes first (no ready, ``awready``/``arready`` low); a
+(a single cycle)                 transaction whose answer the core gave before edge f keeps it, and every
+                                 other accepted transaction ends with SLVERR and reads return zero (also one
                                  whose handshake falls on the fabric edge that closes the port); then the macro
                                  clocks stop and the core clears: configuration, status, step count,
-                                 STEP_CYCLES_MAX, sites, spike queue, engine; the ring forwards nothing
-                                 and drops what arrives
-core reset ends                  the core runs idle; the port opens again within 8 ``clk_fabric`` cycles
-                                 after the core has left reset, and a request waiting at that time is taken
+                                 STEP_CYCLES_MAX, sites, spike queue, engine; the ring drops what is at its
+                                 input pins at edges f to r+1, so ``ring_out`` carries no valid packet and
+                                 no strobe in cycles f+3 to r+4 (f and r as in the engine specification,
+                                 section Memory pins)
+core reset ends                  the core runs idle; the port opens, and a waiting request is taken, at the
+                                 latest 8 ``clk_fabric`` cycles after edge r
 ``rst_fabric_n`` low             the bus side clears its transaction state and drops any transaction;
                                  the core abandons a request it has not answered; configuration, the
                                  engine, the ring, a running step and STEP_CYCLES_MAX are untouched
-fabric reset ends                the port opens within 8 ``clk_fabric`` cycles, once the core has
-                                 confirmed that no old request is pending, so no old response can answer
-                                 a new request
+fabric reset ends                the port opens, and a waiting request is taken, at the latest 8
+                                 ``clk_fabric`` cycles after the first ``clk_fabric`` edge at which
+                                 ``rst_fabric_n`` is high again; no old response can answer a new request
 ``scan_mode`` high               no internal clear acts
 ===============================  =============================================================================
 

@@ -147,7 +147,7 @@ Back-substitution runs from local index 0 up to 31::
 d_i and b_i here are the values after every child's update. A non-root
 compartment must have a parent index below its own local index. A tree that
 breaks this rule gives unspecified voltages, but the engine still completes
-the step in its normal time.
+the step within the step limit.
 
 Spike rule
 ----------
@@ -275,7 +275,7 @@ phase                work                                                       
 ===================  ====================================================================  ==============
 idle                 bus accesses to the memories are served                               --
 start                strobe through the ring's input and middle stages, bank swap,          4
-                     shadow load, site update, first reads
+                     shadow load, first reads
 cell update          256 compartments in order: gates, conductance, d and b                256 or 384 + pipeline
 elimination          rounds of one slot per neuron, local index 31 down to 0               see below
 back-substitution    rounds of one slot per neuron, local index 0 up to 31, spikes          256 + pipeline
@@ -290,7 +290,9 @@ cycles from the strobe at the pin to that cycle, both included, and is at most
 1,100 cycles for any topology with three gate pipelines, and at most 1,250
 with two. With a length of L, a strobe at the pin L-3 cycles after the step's
 own strobe reaches the middle stage in the done cycle and sets overrun, and one
-a cycle later starts the next step.
+a cycle later starts the next step. The sites take their new stimulus one a
+cycle in the cell update, site k at edge n+4+k for a strobe at the pin at
+edge n.
 
 Elimination and back-substitution work in rounds. Each round gives each
 neuron one slot, in neuron order, and a neuron's slot handles its next
@@ -355,7 +357,9 @@ the middle stage idle takes the oldest spike of the 16-entry spike queue. A
 spike found while the queue holds 16 entries at the start of that cycle is
 dropped, even if an entry leaves in the same cycle, and sets the sticky
 queue-drop bit. The spike packet's step count is the number of steps completed since the
-core's reset before this one (the first step has count 0). A synaptic packet
+core's reset before this one (the first step has count 0). A step's spikes
+enter the queue in the order in which back-substitution finds them, by the
+spike compartment's local index, then by neuron. A synaptic packet
 consumed in the cycle of an accepted strobe goes to the bank that becomes the
 write bank with that strobe, and is compared with the instance id that the
 strobe loads. During a core reset the ring outputs no valid
