@@ -58,3 +58,4 @@ release-1.2,2026-12-22,e3f19c0,release run 1.2: hhe_fill OPEN (tool rows); pair 
 levels-fill-1,2026-12-22,ff4cc8f,sign-off hhe_pair r0 and mx and hhe_north on the filled engine; DRC not judged (r0 not ended; mx killed for memory; north stopped),1.258,0.000,0.071,,,350.18
 levels-fill-2,2026-12-23,a4f8ac6,sign-off hhe_pair r0 DRC alone on the filled engine (patience 3): open on the SRAM grid tool row alone; then levels and record (14 of 14),1.262,,0.072,,,
 levels-fill-3,2026-12-23,4687489,sign-off hhe_pair mx DRC alone on the filled engine (patience 3): open on the SRAM grid tool row alone,,,,,,
+pair-electrical-1,2026-12-23,ed4fa7d + pending row,sign-off hhe_pair r0 and mx electrical alone with the row keyed to port_buffers: 18 of 19 items pass in both,,,,,,
