@@ -22,10 +22,12 @@ gds = "build/hhe/flow/results/ihp-sg13g2/hhe/fill/6_final.gds"
 # ECO of release 1.3 (three gates in, one out, ten nets routed again) and
 # the metal fill of release 1.2 over it (plan, sections Release 1.3 memory
 # grant and Release 1.2 fill). The fill itself changes no cell and no net,
-# which make fill-unchanged holds.
+# which make fill-unchanged holds. The frozen placement item counts the
+# removed gate as a change, so the goals below judge the cells instead: none
+# moved or resized, three added, one removed.
 [frozen]
 start = "build/hhe/flow/results/ihp-sg13g2/hhe/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
