@@ -12,7 +12,8 @@ were found by the synthesis, layout, simulation and sign-off runs after the
 plan. SR-16 to SR-19 were found when the release 1.1 change
 (``STEP_CYCLES_MAX``) was read against the requirements and the interface
 document before its patch was final, by simulating each case on the patched
-RTL. They are all kept in the same form.
+RTL. SR-20 was found against the interface after release 1.2, with the
+next strobe at the least spacing. They are all kept in the same form.
 
 Names in the last column are runs of the top-level testbench unless they are
 said to be a flow step or sign-off, or are our own checks (``check-*``).
@@ -335,6 +336,20 @@ said to be a flow step or sign-off, or are our own checks (``check-*``).
        write of any data with any strobes clears it.
      - ``max_clear`` (clears with data 0, 0xFFFFFFFF and others, strobes 0,
        and the byte address 0x001B)
+   * - SR-20
+     - serious
+     - A memory write to ``u_state_vm`` made 300 cycles into a step of a
+       chain topology (L = 1,025), with the next strobe L-2 cycles after the
+       step's own, was answered only after the next step, which used the old
+       word. The grant needed the sequencer idle and no strobe in the ring's
+       input or middle stage, and at L-2 or L-1 the engine is idle only while
+       the next strobe sits there, so in a run at the least spacing a waiting
+       access was never served.
+     - Release 1.3 also grants in the done cycle and drops the input-stage
+       term, as an ECO (plan, section Release 1.3 memory grant). The
+       interface gives the cut-off in port terms (F <= n-2).
+     - ``memory`` sections 9 to 15 (fail on release 1.1's RTL: the L-2, L-1,
+       L-3 then L-2, cut-off and five-step sections)
 
 Two concerns could not be shown as faults and stay in the plan's risks: the
 clock tree's insertion delay, which would reach 2.8 to 3 ns with two clock
@@ -384,6 +399,43 @@ there too; the engine's bench, which knows every step's length, fails it
 (tried on a copy of the patched RTL with that change: its runs ``phase`` and
 ``max`` fail, and the pair's ``pair_steps`` fails on the mutant above).
 
+Release 1.3 cases
+=================
+
+Each way in which the new grant could still let an access wait through a
+step, or let it meet an engine access, has a check below. The three mutants
+of the grant rule that the other runs pass were each tried on a copy of the
+repaired RTL, and the ``memory`` run fails for every one.
+
+===============================================  ================================================
+case                                             covered by
+===============================================  ================================================
+write and read during a step, next strobe at     ``memory`` sections 11 and 12 (answered by
+L-2 and at L-1                                   the next done cycle, the next step's state and
+                                                 the read's word against the model)
+an overrun strobe in the done cycle, the next    ``memory`` section 13
+one a cycle later
+the cut-off, handshakes at n-3 to n              ``memory`` section 14
+five steps at L-2 with an access waiting in      ``memory`` section 15 (each answered by the
+each                                             next done cycle, reads of that step's values,
+                                                 the final state against the model)
+no step stretches                                ``memory`` holds every STEP_CYCLES to L from
+                                                 section 10 on
+a grant that meets an engine access              the memory wrappers' assertion that one source
+                                                 requests a port at a time, in every run (a
+                                                 mutant that ignores the middle-stage strobe
+                                                 fires it)
+mutants: done-cycle term dropped, input-stage    ``memory`` (sections 11, 13 and 15; 14; 13)
+strobe blocking while idle, overrun strobe
+blocking in the done cycle
+===============================================  ================================================
+
+One mutant of the grant logic survives the engine's draw: the gap counter
+held at zero. The bus port takes one transaction at a time, so grants are
+at least 12 core cycles apart and the gap never holds one, as for the pair's
+mutant 91 in the run record "Memory pin checks, gate-level starts and the
+mutant checks".
+
 Release 1.2 cases
 =================
 
@@ -417,10 +469,12 @@ fill inside an SRAM's obstruction (a short)      the stage's query of each SRAM'
                                                  DRC and LVS of the engine
 fill touching a wire, pin or grid stripe         sign-off DRC (the kit's fill-to-metal rules)
                                                  and LVS of the engine
-fill that moves a cell or a wire                 sign-off's frozen table against release 1.1:
-                                                 netlist, placement, base layers, clock tree,
-                                                 pins; goals of 0 added, moved, removed, resized
-                                                 and rerouted
+fill that moves a cell or a wire                 ``make fill-unchanged`` (the filled DEF against
+                                                 the ECO's under it, line for line outside
+                                                 FILLS); sign-off's frozen table against release
+                                                 1.1 (pins, clock tree; goals of the ECO's own 3
+                                                 added, 1 removed, 0 moved or resized and 10
+                                                 rerouted)
 fill's coupling on the tightest paths            ``make fill-timing`` before and after the fill,
                                                  both modes, slow and fast (the first fill took
                                                  the compare of ``STEP_CYCLES_MAX`` to -0.096 ns,
