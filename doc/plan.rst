@@ -866,7 +866,10 @@ The ECO thus adds 3 cells and removes 1, and moves or resizes none. The
 nets that change are the two new nets, the grant net, and the nets
 that gain or lose a pin: both gap bits, the request, the done-cycle term,
 the NAND2 and "not idle" terms, and the input-stage strobe's buffer, 10 in
-all, so the bounds are 3, 1 and 10. The new cells stand within 10 um of the
+all. The router also moves the wires of neighbours that it must pass,
+which came to a third again in release 1.1's ECO and to 5 here (run record
+"Release 1.3 memory grant"), so the bounds are 3 added, 1 removed and 20
+nets rerouted. The new cells stand within 10 um of the
 old gate, the request gains its eighth load, within the fanout limit of 8,
 and every grant path has about 3 ns of setup margin, so no repair follows.
 The sign-off equivalence check proves the result equal to the patched RTL.

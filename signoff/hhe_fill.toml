@@ -19,7 +19,7 @@ def = "build/hhe/flow/results/ihp-sg13g2/hhe/fill/6_final.def"
 gds = "build/hhe/flow/results/ihp-sg13g2/hhe/fill/6_final.gds"
 
 # The delivered engine is release 1.1's routed layout with the memory grant
-# ECO of release 1.3 (three gates in, one out, ten nets routed again) and
+# ECO of release 1.3 (three gates in, one out, ten nets edited) and
 # the metal fill of release 1.2 over it (plan, sections Release 1.3 memory
 # grant and Release 1.2 fill). The fill itself changes no cell and no net,
 # which make fill-unchanged holds. The frozen placement item counts the
@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 20
 
 # modes, the main one first
 [[mode]]
