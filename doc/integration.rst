@@ -21,6 +21,28 @@ release run of release 1.1 (``release-1.1``). Figures that
 rest on the typical corner alone, such as power and IR drop, are marked
 (estimate).
 
+Release 1.3
+===========
+
+Release 1.3 changes when the engine serves a memory access that the host
+makes during a step. It is served in the cycle after the step's last V
+write, before the next step's first memory access, also when strobes follow
+each other at the least spacing (L-2 cycles, with L the step's length). In
+release 1.1 such an access waited through the next step as well, and in a
+run of strobes at L-2 or L-1 cycles it was not answered until the run
+ended. An access made while the engine is idle completes before a step when
+its handshake lies at least two core edges before the strobe's pin edge
+(hhe interface, section Memory windows). A host that writes state between
+steps of a sustained run can therefore count on the next step using it.
+
+The change is a functional ECO of three gates on release 1.1's routed
+layout, with the fill of release 1.2 laid again over it (kaposvar-hhe plan,
+section Release 1.3 memory grant). Against release 1.2, ``hhe.v`` and
+``hhe_pg.v`` hold the three new gates in place of one, ``hhe.gds`` their
+cells and wires, and the Liberty, SPEF and SDC views are new from the
+filled layout. ``hhe.lef`` and ``hhe_pins.csv`` are the same byte for
+byte. Figures of release 1.3 are from run ``grant-1``.
+
 Release 1.2
 ===========
 
