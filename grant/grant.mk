@@ -53,7 +53,8 @@ $(GRANT_RESULTS)/6_final.def: $(GRANT_WORK)/layout.inputs scripts/gds_dates.py
 	test -s $(GRANT_RESULTS)/6_final.def -a -s $(GRANT_RESULTS)/6_final.gds
 
 # Release 1.1's layout comes first, from its own stage, unless it is there.
-grant: $(GRANT_DESIGN)
+# The netlist of the patched RTL is what sign-off compares the layout with.
+grant: $(GRANT_DESIGN) $(GRANT_NETLIST)
 	test -s $(GRANT_START)/6_final.odb || $(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(GRANT_RESULTS)/6_final.def
 
