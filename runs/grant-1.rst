@@ -209,7 +209,7 @@ engine.
 Not run
 =======
 
-The DRC of both pair variants and the DRC and LVS of the north stack. With
+The DRC of both pair variants and of the north stack. With
 the engine's run OPEN on its TopMetal2 row, the command reads both engines
 flat in those decks, and one level's DRC takes about five hours alone on
 the machine (runs ``levels-fill-2`` and ``levels-fill-3``), which did not
