@@ -61,3 +61,4 @@ levels-fill-3,2026-12-23,4687489,sign-off hhe_pair mx DRC alone on the filled en
 pair-electrical-1,2026-12-23,ed4fa7d + pending row,sign-off hhe_pair r0 and mx electrical alone with the row keyed to port_buffers: 18 of 19 items pass in both,,,,,,
 grant-1,2026-12-23,9b075f8,functional ECO of the memory grant on release 1.1 and fill; sign-off hhe_fill (OPEN on the TM2.c tool row); hhe_pair r0 and mx without DRC; hhe_north LVS alone,0.128,0.000,0.073,,1,1319040
 levels-grant-1,2026-12-24,a780524 and 7f4f718,sign-off hhe_pair r0 then mx DRC alone on release 1.3's filled engine (patience 3): each open on the SRAM grid tool row alone,,,,,,
+levels-grant-2,2026-12-24,4f9856f,sign-off hhe_north DRC and density alone on release 1.3's filled engine (patience 3): open on the SRAM grid tool row alone,,,,,,
