@@ -43,6 +43,15 @@ cells and wires, and the Liberty, SPEF and SDC views are new from the
 filled layout. ``hhe.lef`` and ``hhe_pins.csv`` are the same byte for
 byte. Figures of release 1.3 are from run ``grant-1``.
 
+Read flat, two engines of release 1.3 abutted at the north seam pass every
+rule of the kit's main, extra, well and density decks but one (runs
+``levels-grant-1`` for the pair and ``levels-grant-2`` for the north
+stack): the kit's main deck marks 1,024 pin shapes of the kit's own cell
+``RM_IHPSG13_1P_BLDRV`` off its grid inside each single-port SRAM
+(``metal1_pin_Offgrid``), 4,096 for each engine. They are the kit's SRAM
+layout, which the engine's own run takes as a black box, and a chip-level
+flat DRC with the same deck will show them as well.
+
 Release 1.2
 ===========
 
@@ -120,7 +129,8 @@ A later run ended the DRC of the pair's ``r0`` alone: every rule and the
 density rules are clean over both engines but a grid rule inside the
 kit's SRAM cell, a listed tool row (run record "The pair r0's DRC on the
 filled engine"), and ``mx``'s ended the same way (run record "The pair
-mx's DRC on the filled engine"); the north stack is not yet judged.
+mx's DRC on the filled engine"); the north stack's DRC did not run on
+this release's engine.
 
 Release 1.1
 ===========
